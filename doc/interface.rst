@@ -1,0 +1,299 @@
+Interface of the mirror-on-drop engine
+======================================
+
+This page gives every port of ``mod_engine`` and ``mod_slice``, their timing
+and reset behaviour, and the outcome wherever two requests meet on one
+resource. Field layouts and the register map are in the specification
+(``doc/plan.rst``).
+
+Top ports
+---------
+
+``p`` is the pipe, 0 to 3. Budgets count from the mean clock arrival at the
+port registers. Every input is driven by a ``BUFx4_ASAP7_75t_L`` and every
+output drives 5 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Clock
+     - Budget
+     - Edge
+     - Meaning
+   * - ``clk_core``
+     - in
+     -
+     -
+     - north
+     - core clock
+   * - ``clk_ring``
+     - in
+     -
+     -
+     - north
+     - register ring clock
+   * - ``rst_core_n``
+     - in
+     - async
+     -
+     - north
+     - core domain reset of every level
+   * - ``rst_ring_n``
+     - in
+     - async
+     -
+     - north
+     - ring domain reset of every level
+   * - ``adm<p>_valid[3:0]``
+     - in
+     - core
+     - input 650 ps
+     - west
+     - verdict lane valid
+   * - ``adm<p>_verdict[383:0]``
+     - in
+     - core
+     - input 650 ps
+     - west
+     - four 96-bit verdicts
+   * - ``adm<p>_grant[5:0]``
+     - out
+     - core
+     - output 650 ps
+     - west
+     - grant of verdict lanes 0 to 3 and dequeue lanes 0 and 1, four cycles
+       after the verdict or record
+   * - ``deq<p>_valid[1:0]``
+     - in
+     - core
+     - input 450 ps
+     - west
+     - dequeue record valid
+   * - ``deq<p>_record[179:0]``
+     - in
+     - core
+     - input 450 ps
+     - west
+     - two 90-bit dequeue records
+   * - ``deq<p>_time[39:0]``
+     - in
+     - core
+     - input 450 ps
+     - west
+     - dequeue time of both records
+   * - ``egr_valid``
+     - out
+     - core
+     - output 500 ps
+     - east
+     - egress word valid
+   * - ``egr_data[639:0]``
+     - out
+     - core
+     - output 500 ps
+     - east
+     - header in [639:128], descriptor in [127:0]
+   * - ``egr_ready``
+     - in
+     - core
+     - input 450 ps
+     - east
+     - egress accepts; a word transfers when valid and ready are 1
+   * - ``egr_crd_valid``
+     - in
+     - core
+     - input 450 ps
+     - east
+     - credit return valid
+   * - ``egr_crd_pipe[1:0]``
+     - in
+     - core
+     - input 450 ps
+     - east
+     - pipe of the return
+   * - ``egr_crd_cells[8:0]``
+     - in
+     - core
+     - input 450 ps
+     - east
+     - cells returned
+   * - ``egr_crd_ready``
+     - out
+     - core
+     - output 500 ps
+     - east
+     - return accepted; 0 while the core domain is in reset
+   * - ``ring_in_valid``
+     - in
+     - ring
+     - input 2.0 ns
+     - north
+     - ring command valid
+   * - ``ring_in_data[53:0]``
+     - in
+     - ring
+     - input 2.0 ns
+     - north
+     - ring command
+   * - ``ring_in_ready``
+     - out
+     - ring
+     - output 2.0 ns
+     - north
+     - command accepted; a command transfers when valid and ready are 1
+   * - ``ring_out_valid``
+     - out
+     - ring
+     - output 2.0 ns
+     - north
+     - ring response valid
+   * - ``ring_out_data[53:0]``
+     - out
+     - ring
+     - output 2.0 ns
+     - north
+     - ring response
+   * - ``scan_en``
+     - in
+     - shift
+     -
+     - north
+     - scan shift enable, 0 in ``func``
+   * - ``scan_in[55:0]``
+     - in
+     - shift
+     -
+     - north
+     - chain inputs: [7:0] the top's, [8+12p+11:8+12p] slice ``p``'s
+   * - ``scan_out[55:0]``
+     - out
+     - shift
+     -
+     - north
+     - chain outputs, numbered as ``scan_in``
+
+Every output is driven from a register, and every input goes to a register
+before any logic that its budget does not cover. The admission and dequeue
+pins of pipe ``p`` connect straight to the port registers of ``u_slice<p>``,
+and its grants straight from that slice's grant registers.
+
+Slice ports
+-----------
+
+The slice's ports keep the top's names without the pipe number:
+``adm_valid[3:0]``, ``adm_verdict[383:0]``, ``adm_grant[5:0]``,
+``deq_valid[1:0]``, ``deq_record[179:0]`` and ``deq_time[39:0]`` on the west
+edge, the clocks and resets, ``scan_en``, ``scan_in[11:0]`` and
+``scan_out[11:0]``, and the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Edge
+     - Meaning
+   * - ``mq_valid``
+     - out
+     - east
+     - descriptor valid, from a register
+   * - ``mq_desc[127:0]``
+     - out
+     - east
+     - descriptor, from a register
+   * - ``mq_ready``
+     - in
+     - east
+     - top accepts; a descriptor transfers when valid and ready are 1
+   * - ``crd_valid``
+     - in
+     - east
+     - credit return valid
+   * - ``crd_cells[8:0]``
+     - in
+     - east
+     - cells returned
+   * - ``ring_in_valid``, ``ring_in_data[53:0]``
+     - in
+     - north
+     - ring from the previous node
+   * - ``ring_out_valid``, ``ring_out_data[53:0]``
+     - out
+     - south
+     - ring to the next node, from registers
+
+Slice budgets are derived at 1.000 ns: admission and dequeue inputs and grant
+outputs keep 190 ps inside the slice, and ``mq_*`` 280 ps.
+
+Resets
+------
+
+``rst_core_n`` resets the core domain of every level and ``rst_ring_n`` the
+ring domain. Each can be asserted alone while the other domain runs. Counting
+rising edges of the domain's clock from the moment its reset pin rises, logic
+runs from edge 5 on, and inputs sampled at edge 5 or later are accepted.
+
+While the core domain is in reset:
+
+- verdicts and records are ignored, ``adm_grant`` is 0, and none of them is
+  counted;
+- ``egr_valid`` is 0 and ``egr_crd_ready`` is 0, so no credit return
+  transfers;
+- ``mq_valid``, ``mq_ready`` and ``crd_valid`` are 0;
+- the credit returns to 0 and return enable to 0, the mirror queues and free
+  lists return to empty and full, and every configuration register returns to
+  its reset value;
+- SRAM contents (thresholds, templates, copy counters) are kept;
+- the ring side of each node ends an outstanding command with error status
+  and answers commands for itself with error status.
+
+After a core reset, credit returns that egress still delivers are discarded
+until software sets return enable. Software first waits for egress to drain,
+reclaims every mirror-pool buffer still allocated, then sets return enable and
+adds the full pool with ``CREDIT_ADJUST``.
+
+While the ring domain is in reset, ``ring_in_ready`` and ``ring_out_valid``
+are 0, every command on the ring is dropped, and the core domains keep
+running. ``ring_in_ready`` rises four cycles after the ring domain leaves
+reset.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Several events of one class in one cycle
+     - taken in lane order, verdict lane 0 first; each decision uses its rank
+   * - More candidates than grants
+     - the rotating scan decides; at most two grants a cycle
+   * - Two grants and one free slot
+     - banks alternate; the grant whose bank is full is refused, and so is
+       any later grant of that cycle
+   * - A grant and a pop on one bank
+     - both happen; the popped slot returns to its free list and can be
+       granted again within four cycles
+   * - A return, a ring adjustment and grants in one cycle
+     - one update adds all of them; a return never races an adjustment
+   * - An adjustment beyond the credit range
+     - error status, credit unchanged
+   * - Back-to-back copies on one counter
+     - forwarding; every copy counts once
+   * - A ring counter access against copies on that counter
+     - the access takes the drain bubble and the counter pipeline; a read
+       includes every copy drained before it, a clear loses none after it
+   * - A ring template access against a copy waiting at egress
+     - the copy's template word is registered at the macro outputs; the
+       access never alters a copy in flight
+   * - A ring threshold write against dequeue records
+     - both copies written in one cycle; that cycle's records are not
+       checked and are counted
+   * - A ring write of one threshold or one template field
+     - staged in a whole-word register; neighbours are kept when software
+       first reads the word into the staging register
+   * - Four slices holding descriptors
+     - round-robin pick, one copy per cycle; each slice's order is kept

@@ -1,0 +1,698 @@
+Mirror-on-drop engine: specification
+=====================================
+
+The engine sits beside the four pipes of a 12.8 Tb/s traffic manager. Each
+pipe feeds one capture slice (``mod_slice``) with four admission verdicts and
+two dequeue records every cycle. A slice samples dropped packets by drop
+reason and dequeued packets whose sojourn exceeds their queue's threshold,
+grants up to two of them per cycle a place in the reserved mirror pool, and
+queues a SEC-DED protected descriptor for each grant. The top
+(``mod_engine``) drains the four mirror queues round-robin, prepends a 64-byte
+encapsulation header built from a per-session template and sends one header
+plus descriptor per cycle to the egress mirror port.
+
+The design is implemented in ASAP7. The base revision is signed off at
+960 MHz and the second revision at 1.0 GHz by timing ECO rounds on the frozen
+base. The port names and register map below are what you verify against.
+``doc/interface.rst`` gives every port's timing, reset behaviour and the
+outcome wherever requests meet on one resource.
+
+Levels, clocks, resets and modes
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Name
+     - Value
+   * - Top level
+     - ``mod_engine``
+     - one instance
+   * - Partition
+     - ``mod_slice``
+     - hardened once, placed as ``u_slice0`` to ``u_slice3``
+   * - Core clock
+     - ``clk_core``
+     - 1.0416 ns (960 MHz) base, 1.000 ns after the clock raise
+   * - Ring clock
+     - ``clk_ring``
+     - 5.0 ns, asynchronous to ``clk_core``
+   * - Resets
+     - ``rst_core_n``, ``rst_ring_n``
+     - active low, asynchronous at the pins
+   * - Modes
+     - ``func``, ``shift``
+     - in ``shift`` both clocks run at 10 ns and ``scan_en`` is 1
+   * - Corners
+     - SS, TT, FF
+     - setup at SS (0.63 V, 100 C), hold at SS and FF, power and IR drop at TT
+
+Every flop that has a reset uses it synchronously, because no ASAP7 scan flop
+has an asynchronous reset. Each level has one ``reset_sync`` per clock domain.
+It captures the pin asynchronously in two flops and then passes both
+assertion and release through two plain flops of the receiving clock, so
+synchronous logic never sees a reset edge between its clock edges. Counting
+the rising edges of a clock from the moment its reset pin rises, logic is
+still in reset at edge 4 and runs from edge 5 on. Inputs sampled at edge 5 or
+later are accepted. After the pin falls, logic runs normally at edges 1 and 2
+and is in reset from edge 3 on. A pulse shorter than one clock period is still
+captured.
+
+The ``reset_sync`` flops are the only flops with an asynchronous reset, and
+the only flops left out of the scan chains.
+
+Slice
+-----
+
+A slice can never stall its inputs. A verdict or record on the pins in cycle
+``t`` (sampled at the rising edge that ends cycle ``t``) has its grant bit on
+``adm_grant`` in cycle ``t+4``, or no grant at all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Verdict lanes 0 to 3
+     - Dequeue lanes 0 and 1
+   * - E0
+     - port registers hold ``adm_valid`` and ``adm_verdict``
+     - port registers hold ``deq_valid``, ``deq_record`` and ``deq_time``
+   * - 1
+     - the sampler of the verdict's reason class decides
+     - threshold table read (one copy per lane), sojourn subtract and shift
+   * - 2
+     - candidate held, cells computed
+     - compare with the threshold, class 0 sampler decides, cells computed
+   * - 3
+     - deflect arbiter picks up to two of the six candidates; grant registers load
+     - same
+   * - 4
+     - descriptor built and SEC-DED encoded
+     - same
+   * - 5
+     - descriptor written into its bank and linked at the mirror-queue tail
+     - same
+
+Verdict and dequeue record
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Lane ``i`` of ``adm_verdict`` is ``adm_verdict[96*i+95:96*i]`` and lane ``j``
+of ``deq_record`` is ``deq_record[90*j+89:90*j]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Verdict bits
+     - Record bits
+   * - buffer pointer
+     - [23:0]
+     - [23:0]
+   * - length in bytes
+     - [39:24]
+     - [39:24]
+   * - queue
+     - [49:40]
+     - [49:40]
+   * - drop reason
+     - [55:50]
+     - none
+   * - enqueue timestamp
+     - [95:56]
+     - [89:50]
+
+``deq_time[39:0]`` is the dequeue time of both record lanes in that cycle.
+
+Reason 0 means that the packet was admitted. It is never a candidate and is
+not counted. A reason of ``SAMPLED_CLASSES`` or more is counted in
+``HIGH_REASON_COUNT`` and never mirrored.
+
+Samplers
+~~~~~~~~
+
+The slice has ``SAMPLED_CLASSES`` samplers (a parameter, 48 to 64, default
+64). Sampler 0 samples late dequeues and sampler ``r`` samples drop reason
+``r``. Each has a 16-bit rate ``N`` (register ``SAMPLER_RATE``) and a 16-bit
+countdown ``C``.
+
+- ``N = 0``: the sampler is off. Events are ignored and ``C`` holds.
+- ``N >= 1``: events of the class are numbered in arrival order. An event is
+  selected when ``C = 0`` at its turn, and ``C`` then reloads ``N - 1``.
+  Otherwise ``C`` decrements. ``N = 1`` selects every event.
+- A write of ``SAMPLER_RATE`` sets ``C`` to ``N - 1`` (0 for ``N = 0``), so the
+  ``N``-th event after the write is the first selected. Reset sets ``N`` and
+  ``C`` to 0.
+
+Within one cycle the events of a class are taken in lane order (verdict lane 0
+first). An event's turn is its rank among that cycle's events of its class.
+For a class with ``k`` events in the cycle and countdown ``C``, the event of
+rank ``r`` is selected when ``r >= C`` and ``(r - C) mod N = 0``, and the
+countdown afterwards is ``C - k`` when ``k <= C``, else
+``N - 1 - ((k - C - 1) mod N)``. Class 0 has at most two events a cycle, in
+dequeue lane order.
+
+A sampler's decision is final whether or not the candidate is then granted.
+
+Latency checker
+~~~~~~~~~~~~~~~
+
+Each dequeue lane has its own copy of the threshold table: 256 words of four
+16-bit thresholds in a ``fakeram_256x64``. Queue ``q`` has its threshold in
+word ``q[9:2]``, bits ``16*q[1:0]+15`` to ``16*q[1:0]``.
+
+The sojourn is ``deq_time - timestamp`` modulo 2^40. The record is late when
+``sojourn >> SCALE`` is at least the threshold and the threshold is not 0
+(``SCALE`` is ``CONTROL[3:0]``, 0 to 15). A late record is an event of
+class 0.
+
+The descriptor stores ``min(sojourn >> SCALE, 2^20 - 1)``.
+
+A ring write of a threshold word writes both copies in one cycle, and a ring
+read uses copy 0. Records whose table read falls in such a cycle are not
+checked: they are counted in ``THRESH_SKIP_COUNT`` (a write skips valid
+records of both lanes, a read valid records of lane 0) and are never late.
+
+Deflect arbiter and pool credit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Pool credit is counted in 256-byte cells. A candidate needs
+``cells = max(1, ceil(length / 256))``. The credit is a signed count from
+-65,536 to 65,535 and resets to 0.
+
+In stage 3 the arbiter scans the six lanes in rotating order, starting at the
+lane held in its pointer (verdict lanes 0 to 3 are lanes 0 to 3, dequeue lanes
+0 and 1 are lanes 4 and 5). It grants the first candidate whose cells do not
+exceed the credit, and then the first later candidate whose cells do not
+exceed the credit less the first grant's cells. At most two are granted. A
+candidate that does not fit is skipped, and a later smaller one can still be
+granted. The pointer resets to 0, and after a cycle with grants it moves to
+the lane after the last lane granted.
+
+Grants go to the two descriptor banks strictly alternately, in grant order
+across cycles, starting with bank 0 after reset. A grant whose bank has no
+free slot is refused, together with any later grant of that cycle. Because
+descriptors leave in grant order, the banks' occupancies differ by at most
+one.
+
+A refused candidate is counted in ``DENY_COUNT`` and is not mirrored.
+
+The credit register, the picks and the update close in one cycle, so a
+candidate sees the grants of the cycle before. In each cycle::
+
+    credit_next = credit - cells(grant 1) - cells(grant 2) + return + adjust
+
+``return`` is a credit return from the top (``crd_valid``, ``crd_cells``),
+taken only while ``CONTROL[8]`` (return enable) is 1. Returns that arrive
+while it is 0 are discarded and counted in ``RETURN_DISCARD_COUNT``. Return
+enable resets to 0. ``adjust`` is a ring write of ``CREDIT_ADJUST``: a signed
+17-bit number of cells. The write ends in error status and changes nothing
+when ``credit + adjust`` lies outside -65,536 to 65,535. Otherwise it is
+applied in the same update as that cycle's grants and return. A sum above
+65,535 saturates there and increments ``CREDIT_OVERFLOW_COUNT``.
+
+A negative credit grants nothing until returns have repaid it. Software can
+therefore remove cells during traffic without a race.
+
+Descriptor and SEC-DED code
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [23:0]
+     - buffer pointer
+   * - [39:24]
+     - packet length in bytes
+   * - [49:40]
+     - queue
+   * - [89:50]
+     - enqueue timestamp
+   * - [90]
+     - kind: 0 drop, 1 late dequeue
+   * - [96:91]
+     - class: the drop reason, or 0 for a late dequeue
+   * - [116:97]
+     - sojourn, shifted by ``SCALE`` and saturated (0 for a drop)
+   * - [119:117]
+     - ingress lane, 0 to 5
+
+The stored word is 128 bits: data ``d[119:0]`` in bits [119:0], the Hamming
+check bits ``c[6:0]`` in bits [126:120] and the overall parity in bit 127.
+Data bit ``i`` takes the ``i``-th Hamming position, counting from 1, that is
+not a power of two (data bit 0 is position 3, bit 1 is 5, bit 2 is 6, bit 3
+is 7, bit 4 is 9). Check bit ``c[j]`` is the XOR of the data bits whose
+position has bit ``j`` set. The overall parity is the XOR of all 127 other
+bits.
+
+On a read the syndrome is the recomputed check bits XOR the stored ones, and
+``p`` is the XOR of all 128 stored bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Syndrome
+     - ``p``
+     - Outcome
+   * - 0
+     - 0
+     - no error
+   * - any
+     - 1
+     - single error: the bit at the syndrome's position is flipped (syndrome
+       0 names the parity bit), ``corrected`` set
+   * - not 0
+     - 0
+     - double error: data passed uncorrected, ``uncorrectable`` set
+
+Register ``ECC_INJECT`` flips one or two bits of the next 128-bit word written
+into a bank after it is encoded, and then clears itself.
+
+Descriptor lists
+~~~~~~~~~~~~~~~~
+
+Bank ``b`` is two ``fakeregfile_128x64`` macros side by side (low and high 64
+bits of the stored word) and holds slots ``128*b`` to ``128*b+127``. A flop
+array of 256 eight-bit links holds the next slot of every slot. It serves two
+free lists, one per bank, and one mirror queue that keeps grant order across
+both banks. Each free list keeps its next two free slots prefetched, so a
+grant takes a slot without a lookup. Two grants in one cycle are linked at the
+tail in grant order.
+
+A pop reads the head slot, decodes and corrects it, returns the slot to its
+bank's free list and offers the descriptor to the top on ``mq_*`` through a
+two-entry buffer. One slice alone sustains one descriptor per cycle.
+
+The descriptor offered on ``mq_desc`` is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [119:0]
+     - data, corrected where possible
+   * - [120]
+     - corrected: a single error was corrected
+   * - [121]
+     - uncorrectable: a double error was found, data as read
+   * - [127:122]
+     - reserved, 0
+
+No field of an uncorrectable descriptor can be trusted. It is still sent, for
+counting only, and egress releases neither its buffer nor its credit. The
+slice counts it in ``ECC_UNCORRECTABLE_COUNT`` and keeps the slot and raw word
+of the last one in ``ECC_LAST_SLOT`` and ``ECC_LAST_RAW``. These are for
+diagnosis only, because a double error can hit the pointer and length. To
+recover, software sets every sampler rate to 0, waits for the slice and egress
+to drain, reclaims every mirror-pool buffer still allocated, and restores the
+credit to the full pool with ``CREDIT_ADJUST``.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - link
+     - two registered two-entry stages per slice on ``mq_*``, the first beside
+       the slice's east edge
+   * - D0
+     - a two-entry buffer per slice; round-robin pick of one slice per cycle
+   * - D1
+     - session lookup, snap length and sequence number; template read
+   * - D2, D3
+     - template word registered at the macro outputs, copy length, fields
+       written, IPv4 total length and checksum
+   * - D4
+     - 640-bit egress register with a skid buffer on ``egr_ready``
+
+The round-robin pick takes the first slice, after the one picked last, whose
+buffer holds a descriptor. Each slice's descriptors leave in their queue's
+order.
+
+For each copy the top looks up the session of its class (``SESSION_MAP``),
+the session's snap length (``SNAP_LEN``) and sequence number (``SEQ``). The
+header carries the sequence number before the increment, and ``SEQ`` then
+increments by one modulo 2^32. The copy length is the least of the packet
+length, the snap length and 65,485 bytes, so the IPv4 total length cannot pass
+65,535.
+
+Egress word and header
+~~~~~~~~~~~~~~~~~~~~~~
+
+``egr_data[127:0]`` is the descriptor as received on ``mq_desc`` and
+``egr_data[639:128]`` is the 64-byte header, byte 0 in
+``egr_data[639:632]`` and byte ``k`` in ``egr_data[639-8k:632-8k]``. Multi-byte
+fields are most significant byte first. The template of session ``s`` gives
+every byte that is not written. Its first 32 bytes are word ``s`` of template
+macro 0, bit 255 being the first bit of byte 0, and the last 32 bytes are word
+``s`` of template macro 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bytes
+     - Content
+   * - 0 to 13
+     - Ethernet header, template
+   * - 14 to 33
+     - IPv4 header, template except the two fields below
+   * - 16, 17
+     - IPv4 total length: 50 + copy length
+   * - 24, 25
+     - IPv4 header checksum, recomputed
+   * - 34 to 37
+     - GRE header, template
+   * - 38 to 41
+     - sequence number
+   * - 42 to 46
+     - enqueue timestamp
+   * - 47
+     - ``{kind, 0, class[5:0]}``
+   * - 48, 49
+     - ``{pipe[1:0], 0000, queue[9:0]}``
+   * - 50 to 63
+     - template
+
+The checksum is the ones' complement of the ones' complement sum of the ten
+16-bit words of bytes 14 to 33, with bytes 24 and 25 taken as 0 and the total
+length as written.
+
+Copy counters
+~~~~~~~~~~~~~
+
+Two ``fakeregfile_128x64`` macros hold a 64-bit count of drained copies for
+each pipe and class. Counter ``{pipe, class}`` lies in macro ``pipe[1]`` at
+row ``{pipe[0], class}``. Every drained copy counts, including an
+uncorrectable one under the class that it carries. The update is a read,
+increment and write over two cycles, with forwarding when consecutive copies
+hit the same counter. A ring access (``COUNTER_CMD``) takes a one-cycle bubble
+from the drain and travels down the counter pipeline in it, reading at the read
+stage, writing at the write stage and taking part in the forwarding compare.
+A ring read therefore includes every copy drained before it, and a clear loses
+none drained after it. The counters are not cleared by reset.
+
+Credit returns
+~~~~~~~~~~~~~~
+
+A credit return on ``egr_crd_valid``, ``egr_crd_pipe`` and ``egr_crd_cells``
+transfers when ``egr_crd_ready`` is also 1. It is registered and passed to
+the slice of its pipe on ``crd_valid`` and ``crd_cells`` within four cycles.
+``egr_crd_ready`` is 0 while the top's core domain is in reset and 1
+otherwise, so one return can transfer every cycle.
+
+Register ring
+-------------
+
+The ring is a parallel bus on ``clk_ring`` with one register stage per node,
+in the order top node, ``u_slice0``, ``u_slice1``, ``u_slice2``,
+``u_slice3``, and back to the top's ``ring_out_*``. A command transfers on
+``ring_in_valid`` when ``ring_in_ready`` is 1. ``ring_in_ready`` is 0 while
+the ring domain is in reset, for four cycles after it leaves reset (so every
+node has left reset) and while a command is outstanding, which is from its
+transfer until its response leaves on ``ring_out_valid``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of ``ring_*_data``
+     - Field
+   * - [31:0]
+     - data: write data, or read data in a response
+   * - [47:32]
+     - register address
+   * - [50:48]
+     - hop count: 0 top, 1 to 4 ``u_slice0`` to ``u_slice3``
+   * - [51]
+     - write
+   * - [52]
+     - response
+   * - [53]
+     - error status, in a response
+
+A node that receives a command with hop count 0 executes it and then forwards
+it as a response, with the read data (0 for a write) and the status. Every
+other node forwards a command with its hop count decremented, and forwards a
+response unchanged. A command with a hop count above 4 leaves ``ring_out``
+as a command, unexecuted.
+
+A node crosses into ``clk_core`` with a four-phase request and acknowledge
+handshake through two-flop synchronizers, and holds address and data stable
+while the request is high. The ring side raises a request only while the
+synchronized acknowledge is 0. An unmapped address, a read of a write-only
+register and a write of a read-only one end in error status.
+
+Resets and the ring:
+
+- A reset of the core domain sets a flag in the ring domain, captured
+  asynchronously and passed through two ring-clock flops on both edges. While
+  the flag is set a node ends an outstanding command with error status and
+  answers new commands for itself with error status at once.
+- After its own reset the core side executes a request only after it has seen
+  the request at 0, in a sample taken once its synchronizer has refilled. A
+  request raised before the reset is therefore never executed late.
+- A command that ends in error status has changed no register. It may have
+  written an SRAM word, because a core reset does not clear the SRAMs, so
+  software repeats such a write.
+- A reset of the ring domain alone brings the ring side to idle and drops
+  every command on the ring. The core side drops a half-finished handshake
+  when the request falls.
+
+Slice registers
+~~~~~~~~~~~~~~~
+
+Addresses are word addresses. Unused bits read 0. Counters are 32 bits, wrap,
+and are cleared by a write of any value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Content
+   * - 0x0000
+     - ``ID``
+     - R
+     - 0x534C0001
+   * - 0x0001
+     - ``CONTROL``
+     - RW
+     - [3:0] ``SCALE``, [8] return enable
+   * - 0x0002
+     - ``CREDIT``
+     - R
+     - credit, sign-extended to 32 bits
+   * - 0x0003
+     - ``CREDIT_ADJUST``
+     - W
+     - [16:0] signed number of cells added
+   * - 0x0004
+     - ``ECC_INJECT``
+     - RW
+     - [6:0] first bit, [7] flip first, [14:8] second bit, [15] flip second
+   * - 0x0005
+     - ``ECC_LAST_SLOT``
+     - R
+     - [7:0] slot of the last uncorrectable descriptor
+   * - 0x0008 to 0x000B
+     - ``ECC_LAST_RAW``
+     - R
+     - raw stored word of that descriptor, bits [31:0] first
+   * - 0x0010
+     - ``GRANT_COUNT``
+     - RW
+     - grants
+   * - 0x0011
+     - ``DENY_COUNT``
+     - RW
+     - sampled candidates refused
+   * - 0x0012
+     - ``HIGH_REASON_COUNT``
+     - RW
+     - valid verdicts with a reason of ``SAMPLED_CLASSES`` or more
+   * - 0x0013
+     - ``THRESH_SKIP_COUNT``
+     - RW
+     - valid records not checked
+   * - 0x0014
+     - ``CREDIT_OVERFLOW_COUNT``
+     - RW
+     - saturated credit updates
+   * - 0x0015
+     - ``RETURN_DISCARD_COUNT``
+     - RW
+     - credit returns discarded
+   * - 0x0016
+     - ``ECC_CORRECTED_COUNT``
+     - RW
+     - descriptors corrected
+   * - 0x0017
+     - ``ECC_UNCORRECTABLE_COUNT``
+     - RW
+     - uncorrectable descriptors
+   * - 0x0100 + c
+     - ``SAMPLER_RATE``
+     - RW
+     - [15:0] rate of class ``c`` (``c`` below ``SAMPLED_CLASSES``)
+   * - 0x0200 to 0x0203
+     - ``THRESH_STAGE``
+     - RW
+     - [15:0] threshold ``k`` of the staged word
+   * - 0x0204
+     - ``THRESH_CMD``
+     - W
+     - [7:0] word, [8] 1 writes the staged word into both copies, 0 reads
+       copy 0 into the staging register
+
+Top registers
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Content
+   * - 0x0000
+     - ``ID``
+     - R
+     - 0x4D4F4401
+   * - 0x0010
+     - ``COPY_COUNT``
+     - RW
+     - copies sent on egress (clear by write)
+   * - 0x0011
+     - ``RETURN_COUNT``
+     - RW
+     - credit returns taken (clear by write)
+   * - 0x0100 + c
+     - ``SESSION_MAP``
+     - RW
+     - [5:0] session of class ``c``
+   * - 0x0200 + s
+     - ``SNAP_LEN``
+     - RW
+     - [15:0] snap length of session ``s``
+   * - 0x0300 + s
+     - ``SEQ``
+     - RW
+     - next sequence number of session ``s``
+   * - 0x0400 to 0x040F
+     - ``TEMPLATE_STAGE``
+     - RW
+     - staged 64-byte template, word ``k`` holding bytes ``4k`` to ``4k+3``
+       (byte ``4k`` in [31:24])
+   * - 0x0410
+     - ``TEMPLATE_CMD``
+     - W
+     - [5:0] session, [8] 1 writes the staged template, 0 reads it into the
+       staging register
+   * - 0x0500
+     - ``COUNTER_CMD``
+     - W
+     - [7:0] counter ``{pipe, class}``, [9:8] 0 read, 1 read and clear, 2 clear
+   * - 0x0501, 0x0502
+     - ``COUNTER_LO``, ``COUNTER_HI``
+     - R
+     - count captured by the last read
+
+A ``THRESH_CMD``, ``TEMPLATE_CMD`` or ``COUNTER_CMD`` response is sent only
+once its macro access is done, so a read of the staging or counter registers
+that follows sees the result. Configuration registers are in the core domain
+and return to 0 at a core reset.
+
+Floorplan
+---------
+
+The slice is a 1:2 rectangle with its long side east to west. At 52%
+starting utilization, counting cells and macros over the core at first
+synthesis, the core is sized from the synthesized area (about 152 by 76 um
+for 5,900 um2). Its west edge carries the admission, grant and dequeue pins,
+its east edge ``mq_*`` and ``crd_*``, its north edge ``ring_in_*`` and its
+south edge ``ring_out_*``. The two threshold tables stand side by side
+against the south edge, east of the dequeue port registers, leaving a band at
+least 30 um wide along the west edge free of macros. The four descriptor
+macros stand in two columns against the east edge with their pins facing west.
+Signals route on M1 to M6.
+
+The top is twice as tall as it is wide (about 200 by 400 um). The slices form
+one column against the west edge, ``u_slice0`` at the north, with plain
+10 um channels, so each pipe's pins lie directly west of its slice. The top's
+logic fills a column about 40 um wide east of the slices and a band about
+60 um tall across the north. The template and counter macros stand in the
+north-east corner, spread with wider M8 and M9 straps above them, and the
+egress pins occupy the northern part of the east edge. The top routes signals
+on M1 to M7; M8 and M9 carry power.
+
+Clocking and power
+------------------
+
+``clk_core`` enters at the north edge and runs down a trunk between the slice
+column and the east column, with a tap at each slice's clock pin and at the
+top's register groups. The top's tree is balanced against the slices'
+insertion delay from their timing views, so registers at both levels meet
+within 30 ps. SRAM clock pins hang on the register tree.
+
+Each slice has M1 followpins, M2 rails and M5 and M6 straps, which are also
+its power pins. The top reaches them with M7 straps and runs a mesh on M8 and
+M9, fed by bumps of each rail on a 40 um pitch, modelled as source points
+along the M9 straps across each 16 um pad. The 2% static drop per rail is
+shared as 0.4% in the slice and 1.6% at the top. Macro power for the analysis
+is 2.5 mW per 128x64, 3 mW per 256x64 and 4 mW per 64x256 macro.
+
+Budgets
+-------
+
+Every boundary budget is derived at 1.000 ns so that it holds in both
+revisions. At 1.000 ns an admission input leaves
+``1000 - 650 - 30 (uncertainty) - 22 (setup) - OCV`` or about 290 ps, shared
+as 190 ps in the slice and 90 ps at the top. Grants use the same split. The
+``mq_*`` link gives 280 ps to the slice and 620 ps to the top, whose first
+register stands beside the slice's east edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Slice
+     - Top own
+   * - cells (estimate)
+     - 22,000
+     - 16,000
+   * - SRAM macros
+     - 6
+     - 4
+   * - admission in, pin to slice port register
+     - 190 ps
+     - 90 ps
+   * - grants, slice register to pin
+     - 190 ps
+     - 90 ps
+   * - ``mq_*``, slice register to the top's first register
+     - 280 ps
+     - 620 ps
+   * - static IR drop per rail
+     - 0.4%
+     - 1.6%
+   * - SLVT share in the base
+     - at most 25%
+     - at most 25%
+
+The clock raise takes 41.7 ps from every setup slack. The base flow therefore
+times the path classes that an ECO cannot restructure (the credit loop, the
+free-list prefetch, the template read and the boundary paths) against
+1.000 ns, and leaves at least 55 ps of setup slack on them at SS at 960 MHz.
+
+Scan replaces every flop but the reset synchronizers with ``SDFH`` cells, in
+chains of at most 800 flops that each stay in one clock domain and one level.
+A slice has 12 chains on its own ``scan_in[11:0]`` and ``scan_out[11:0]``.
+The top has 8 chains of its own on ``scan_in[7:0]`` and ``scan_out[7:0]``,
+and passes slice ``p``'s chains through ``scan_in[8+12p+11:8+12p]`` and
+``scan_out[8+12p+11:8+12p]``.
