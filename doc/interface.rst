@@ -3,8 +3,8 @@ Interface of the mirror-on-drop engine
 
 This page gives every port of ``mod_engine`` and ``mod_slice``, their timing
 and reset behaviour, and the outcome wherever two requests meet on one
-resource. Field layouts and the register map are in the specification
-(``doc/plan.rst``).
+resource. Field layouts and the register map are in Mirror-on-drop engine:
+specification.
 
 Top ports
 ---------

@@ -14,8 +14,9 @@ plus descriptor per cycle to the egress mirror port.
 The design is implemented in ASAP7. The base revision is signed off at
 960 MHz and the second revision at 1.0 GHz by timing ECO rounds on the frozen
 base. The port names and register map below are what you verify against.
-``doc/interface.rst`` gives every port's timing, reset behaviour and the
-outcome wherever requests meet on one resource.
+The companion document, Interface of the mirror-on-drop engine, gives every
+port's timing, reset behaviour and the outcome wherever requests meet on one
+resource.
 
 Levels, clocks, resets and modes
 --------------------------------
