@@ -161,13 +161,13 @@ output drives 5 fF.
      -
      - north
      - scan shift enable, 0 in ``func``
-   * - ``scan_in[55:0]``
+   * - ``scan_in[63:0]``
      - in
      - shift
      -
      - north
-     - chain inputs: [7:0] the top's, [8+12p+11:8+12p] slice ``p``'s
-   * - ``scan_out[55:0]``
+     - chain inputs: [15:0] the top's, [16+12p+11:16+12p] slice ``p``'s
+   * - ``scan_out[63:0]``
      - out
      - shift
      -
@@ -233,7 +233,10 @@ Resets
 ``rst_core_n`` resets the core domain of every level and ``rst_ring_n`` the
 ring domain. Each can be asserted alone while the other domain runs. Counting
 rising edges of the domain's clock from the moment its reset pin rises, logic
-runs from edge 5 on, and inputs sampled at edge 5 or later are accepted.
+runs from edge 5 on. Valid-only inputs (verdicts and records) sampled at edge
+5 or later are accepted. A registered ready (``egr_crd_ready``,
+``mq_ready``) rises at edge 5, so the first transfer on its port is sampled at
+edge 6.
 
 While the core domain is in reset:
 

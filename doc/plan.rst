@@ -132,8 +132,8 @@ not counted. A reason of ``SAMPLED_CLASSES`` or more is counted in
 Samplers
 ~~~~~~~~
 
-The slice has ``SAMPLED_CLASSES`` samplers (a parameter, 48 to 64, default
-64). Sampler 0 samples late dequeues and sampler ``r`` samples drop reason
+The slice has ``SAMPLED_CLASSES`` samplers (a parameter, 48 to 64). It is
+set to 48, the value that brings the slice nearest its cell estimate. Sampler 0 samples late dequeues and sampler ``r`` samples drop reason
 ``r``. Each has a 16-bit rate ``N`` (register ``SAMPLER_RATE``) and a 16-bit
 countdown ``C``.
 
@@ -154,6 +154,8 @@ countdown afterwards is ``C - k`` when ``k <= C``, else
 dequeue lane order.
 
 A sampler's decision is final whether or not the candidate is then granted.
+A rate write in a cycle with events of its class leaves that cycle's
+decisions to the old state and then loads ``N`` and ``N - 1``.
 
 Latency checker
 ~~~~~~~~~~~~~~~
@@ -168,6 +170,9 @@ The sojourn is ``deq_time - timestamp`` modulo 2^40. The record is late when
 class 0.
 
 The descriptor stores ``min(sojourn >> SCALE, 2^20 - 1)``.
+
+The tables have no reset. Software must write all 256 words before it
+enables sampler 0, because an unwritten word reads as garbage.
 
 A ring write of a threshold word writes both copies in one cycle, and a ring
 read uses copy 0. Records whose table read falls in such a cycle are not
@@ -196,7 +201,10 @@ free slot is refused, together with any later grant of that cycle. Because
 descriptors leave in grant order, the banks' occupancies differ by at most
 one.
 
-A refused candidate is counted in ``DENY_COUNT`` and is not mirrored.
+A candidate that is not granted, for lack of credit, for the two-grant limit
+or for a full bank, is counted in ``DENY_COUNT`` and is not mirrored, so
+``GRANT_COUNT`` plus ``DENY_COUNT`` is the number of candidates. A refused
+grant moves neither the pointer nor the bank alternation.
 
 The credit register, the picks and the update close in one cycle, so a
 candidate sees the grants of the cycle before. In each cycle::
@@ -204,12 +212,15 @@ candidate sees the grants of the cycle before. In each cycle::
     credit_next = credit - cells(grant 1) - cells(grant 2) + return + adjust
 
 ``return`` is a credit return from the top (``crd_valid``, ``crd_cells``),
-taken only while ``CONTROL[8]`` (return enable) is 1. Returns that arrive
+taken only while ``CONTROL[8]`` (return enable) is 1, and reaches the credit
+two cycles after the slice samples it. Returns that arrive
 while it is 0 are discarded and counted in ``RETURN_DISCARD_COUNT``. Return
 enable resets to 0. ``adjust`` is a ring write of ``CREDIT_ADJUST``: a signed
 17-bit number of cells. The write ends in error status and changes nothing
-when ``credit + adjust`` lies outside -65,536 to 65,535. Otherwise it is
-applied in the same update as that cycle's grants and return. A sum above
+when ``credit + adjust`` lies outside -65,536 to 65,535, judged on the credit
+of the cycle before the update. Otherwise it is applied in the same update as
+that cycle's grants and return. Because grants never take more than the
+credit, the count cannot fall below -65,536. A sum above
 65,535 saturates there and increments ``CREDIT_OVERFLOW_COUNT``.
 
 A negative credit grants nothing until returns have repaid it. Software can
@@ -282,6 +293,14 @@ both banks. Each free list keeps its next two free slots prefetched, so a
 grant takes a slot without a lookup. Two grants in one cycle are linked at the
 tail in grant order.
 
+Because the grant registers stand between the arbiter and the lists, a bank
+reports itself ready from flops with one cycle of caution. A bank that was
+ready in the previous cycle is ready when it has at least two free slots,
+otherwise when it has at least one. With exactly one free slot left and no
+grant taking it, the bank is therefore ready every other cycle. A descriptor
+can be popped two cycles after its grant registers load, and the slot of a
+popped descriptor is ready for a grant again two cycles after its read.
+
 A pop reads the head slot, decodes and corrects it, returns the slot to its
 bank's free list and offers the descriptor to the top on ``mq_*`` through a
 two-entry buffer. One slice alone sustains one descriptor per cycle.
@@ -323,14 +342,21 @@ Top
      - two registered two-entry stages per slice on ``mq_*``, the first beside
        the slice's east edge
    * - D0
-     - a two-entry buffer per slice; round-robin pick of one slice per cycle
+     - a two-entry buffer per slice; round-robin pick of one slice per cycle,
+       session lookup of every buffer head, template macros addressed
    * - D1
-     - session lookup, snap length and sequence number; template read
-   * - D2, D3
-     - template word registered at the macro outputs, copy length, fields
-       written, IPv4 total length and checksum
+     - template word on the macro outputs; snap length and sequence number
+       read, sequence number incremented; counter read
+   * - D2
+     - template word registered at the macro outputs; counter write
+   * - D3
+     - copy length, IPv4 total length, fields written, template word sum
    * - D4
-     - 640-bit egress register with a skid buffer on ``egr_ready``
+     - 640-bit egress register with the checksum inserted, and a skid buffer
+       on ``egr_ready``
+
+A descriptor that transfers on ``mq_*`` at edge ``m`` reaches the egress
+register at edge ``m+6`` when nothing waits ahead of it.
 
 The round-robin pick takes the first slice, after the one picked last, whose
 buffer holds a descriptor. Each slice's descriptors leave in their queue's
@@ -393,7 +419,8 @@ row ``{pipe[0], class}``. Every drained copy counts, including an
 uncorrectable one under the class that it carries. The update is a read,
 increment and write over two cycles, with forwarding when consecutive copies
 hit the same counter. A ring access (``COUNTER_CMD``) takes a one-cycle bubble
-from the drain and travels down the counter pipeline in it, reading at the read
+from the drain, as every ring access to ``SNAP_LEN``, ``SEQ`` or a template
+does, and travels down the counter pipeline in it, reading at the read
 stage, writing at the write stage and taking part in the forwarding compare.
 A ring read therefore includes every copy drained before it, and a clear loses
 none drained after it. The counters are not cleared by reset.
@@ -462,13 +489,22 @@ Resets and the ring:
   software repeats such a write.
 - A reset of the ring domain alone brings the ring side to idle and drops
   every command on the ring. The core side drops a half-finished handshake
-  when the request falls.
+  when the request falls. A write that the core side had already started
+  still completes, without a response.
+
+An error response carries the command's address and write bit, hop count 0
+and data 0. A write response carries data 0. The reset rules above rely on
+``clk_core`` running faster than ``clk_ring``, as it does in ``func`` (a core
+period of at most the ring period after a core reset, and at most twice the
+ring period after a ring reset, given the four-cycle ``ring_in_ready``
+hold-off). Normal traffic works at any ratio.
 
 Slice registers
 ~~~~~~~~~~~~~~~
 
 Addresses are word addresses. Unused bits read 0. Counters are 32 bits, wrap,
-and are cleared by a write of any value.
+and are cleared by a write of any value. A clear in the same cycle as events
+leaves the count at that cycle's number of events.
 
 .. list-table::
    :header-rows: 1
@@ -599,6 +635,7 @@ Top registers
      - ``COUNTER_CMD``
      - W
      - [7:0] counter ``{pipe, class}``, [9:8] 0 read, 1 read and clear, 2 clear
+       (3 ends in error status)
    * - 0x0501, 0x0502
      - ``COUNTER_LO``, ``COUNTER_HI``
      - R
@@ -694,6 +731,7 @@ free-list prefetch, the template read and the boundary paths) against
 Scan replaces every flop but the reset synchronizers with ``SDFH`` cells, in
 chains of at most 800 flops that each stay in one clock domain and one level.
 A slice has 12 chains on its own ``scan_in[11:0]`` and ``scan_out[11:0]``.
-The top has 8 chains of its own on ``scan_in[7:0]`` and ``scan_out[7:0]``,
-and passes slice ``p``'s chains through ``scan_in[8+12p+11:8+12p]`` and
-``scan_out[8+12p+11:8+12p]``.
+The top has 16 chains of its own on ``scan_in[15:0]`` and ``scan_out[15:0]``
+(about 10,500 flops, so 15 chains in ``clk_core`` and one in ``clk_ring``),
+and passes slice ``p``'s chains through ``scan_in[16+12p+11:16+12p]`` and
+``scan_out[16+12p+11:16+12p]``.
