@@ -3,6 +3,9 @@
 
 module mod_slice_tb;
 
+    // match the slice's sampler count
+    localparam int CLASSES = 48;
+
     logic clk_core = 1'b0;
     logic clk_ring = 1'b0;
     logic rst_core_n = 1'b0;
@@ -215,9 +218,9 @@ module mod_slice_tb;
         expect_register(CREDIT_ADJUST, '0, 1'b1);
         write_register(ID, 32'h1, 1'b1);
         expect_register(16'h0006, '0, 1'b1);
-        write_register(SAMPLER_RATE + 16'd63, 32'd77);
-        expect_register(SAMPLER_RATE + 16'd63, 32'd77);
-        expect_register(SAMPLER_RATE + 16'd64, '0, 1'b1);
+        write_register(SAMPLER_RATE + 16'(CLASSES - 1), 32'd77);
+        expect_register(SAMPLER_RATE + 16'(CLASSES - 1), 32'd77);
+        expect_register(SAMPLER_RATE + 16'(CLASSES), '0, 1'b1);
         write_register(THRESH_CMD, 32'h0000_0101);
         expect_register(THRESH_CMD, '0, 1'b1);
         report("register map and access errors");
