@@ -233,10 +233,13 @@ Resets
 ``rst_core_n`` resets the core domain of every level and ``rst_ring_n`` the
 ring domain. Each can be asserted alone while the other domain runs. Counting
 rising edges of the domain's clock from the moment its reset pin rises, logic
-runs from edge 5 on. Valid-only inputs (verdicts and records) sampled at edge
-5 or later are accepted. A registered ready (``egr_crd_ready``,
-``mq_ready``) rises at edge 5, so the first transfer on its port is sampled at
-edge 6.
+runs from edge 5 on, and inputs sampled at edge 5 or later are accepted.
+After the pin falls, logic runs at edges 1 and 2 and is in reset from edge 3
+on. A ready output that faces a port (``egr_crd_ready``, ``ring_in_ready``)
+is loaded one edge ahead of the reset. It is 0 after edge 2, so no transfer is
+sampled at an edge that logic spends in reset, and after a core reset
+``egr_crd_ready`` is 1 from edge 4, so the first return transfers at edge 5.
+``ring_in_ready`` also waits four ring cycles after the ring domain runs.
 
 While the core domain is in reset:
 

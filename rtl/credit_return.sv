@@ -2,6 +2,7 @@
 module credit_return (
     input  logic            clk,
     input  logic            rst_n,
+    input  logic            rst_early_n,
     input  logic            egr_crd_valid,
     input  logic [1:0]      egr_crd_pipe,
     input  logic [8:0]      egr_crd_cells,
@@ -21,13 +22,17 @@ module credit_return (
     logic [3:0][8:0] route_cells;
 
     // Accept a return every cycle out of reset
+    // Ready follows the reset one edge ahead, so no return transfers at an
+    // edge that the logic spends in reset.
+    always_ff @(posedge clk) begin
+        egr_crd_ready <= rst_early_n;
+    end
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            egr_crd_ready <= 1'b0;
-            port_valid    <= 1'b0;
+            port_valid <= 1'b0;
         end else begin
-            egr_crd_ready <= 1'b1;
-            port_valid    <= egr_crd_valid && egr_crd_ready;
+            port_valid <= egr_crd_valid && egr_crd_ready;
         end
     end
 

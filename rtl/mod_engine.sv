@@ -51,23 +51,28 @@ module mod_engine (
     logic core_rst_n;
     logic ring_rst_n;
     logic core_active_ring;
+    logic core_early_n;
+    logic ring_early_n;
 
     reset_sync u_core_reset (
-        .clk       (clk_core),
-        .rst_in_n  (rst_core_n),
-        .rst_out_n (core_rst_n)
+        .clk         (clk_core),
+        .rst_in_n    (rst_core_n),
+        .rst_out_n   (core_rst_n),
+        .rst_early_n (core_early_n)
     );
 
     reset_sync u_ring_reset (
-        .clk       (clk_ring),
-        .rst_in_n  (rst_ring_n),
-        .rst_out_n (ring_rst_n)
+        .clk         (clk_ring),
+        .rst_in_n    (rst_ring_n),
+        .rst_out_n   (ring_rst_n),
+        .rst_early_n (ring_early_n)
     );
 
     reset_sync u_core_active_ring (
-        .clk       (clk_ring),
-        .rst_in_n  (rst_core_n),
-        .rst_out_n (core_active_ring)
+        .clk         (clk_ring),
+        .rst_in_n    (rst_core_n),
+        .rst_out_n   (core_active_ring),
+        .rst_early_n ()
     );
 
     // Scan chains of the top are stitched by the flow after placement.
@@ -88,6 +93,7 @@ module mod_engine (
     ring_entry u_ring_entry (
         .clk_ring       (clk_ring),
         .ring_rst_n     (ring_rst_n),
+        .ring_early_n   (ring_early_n),
         .ring_in_valid  (ring_in_valid),
         .ring_in_ready  (ring_in_ready),
         .ring_out_valid (ring_out_valid),
@@ -449,6 +455,7 @@ module mod_engine (
     credit_return u_credit_return (
         .clk           (clk_core),
         .rst_n         (core_rst_n),
+        .rst_early_n   (core_early_n),
         .egr_crd_valid (egr_crd_valid),
         .egr_crd_pipe  (egr_crd_pipe),
         .egr_crd_cells (egr_crd_cells),

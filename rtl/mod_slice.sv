@@ -37,21 +37,24 @@ module mod_slice #(
     logic core_active_ring;
 
     reset_sync u_core_reset (
-        .clk       (clk_core),
-        .rst_in_n  (rst_core_n),
-        .rst_out_n (core_rst_n)
+        .clk         (clk_core),
+        .rst_in_n    (rst_core_n),
+        .rst_out_n   (core_rst_n),
+        .rst_early_n ()
     );
 
     reset_sync u_ring_reset (
-        .clk       (clk_ring),
-        .rst_in_n  (rst_ring_n),
-        .rst_out_n (ring_rst_n)
+        .clk         (clk_ring),
+        .rst_in_n    (rst_ring_n),
+        .rst_out_n   (ring_rst_n),
+        .rst_early_n ()
     );
 
     reset_sync u_core_active_ring (
-        .clk       (clk_ring),
-        .rst_in_n  (rst_core_n),
-        .rst_out_n (core_active_ring)
+        .clk         (clk_ring),
+        .rst_in_n    (rst_core_n),
+        .rst_out_n   (core_active_ring),
+        .rst_early_n ()
     );
 
     // port registers

@@ -2,7 +2,8 @@
 module reset_sync (
     input  logic clk,
     input  logic rst_in_n,
-    output logic rst_out_n
+    output logic rst_out_n,
+    output logic rst_early_n
 );
 
     logic capture1;
@@ -29,5 +30,11 @@ module reset_sync (
     end
 
     assign rst_out_n = settle2;
+
+    // Lead the reset by one edge, for registered readies
+    // A ready register loaded from this falls in time to refuse the transfer
+    // at the first edge that logic spends in reset, and rises in time for the
+    // first edge that logic runs.
+    assign rst_early_n = settle1;
 
 endmodule

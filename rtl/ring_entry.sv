@@ -2,6 +2,7 @@
 module ring_entry (
     input  logic        clk_ring,
     input  logic        ring_rst_n,
+    input  logic        ring_early_n,
     input  logic        ring_in_valid,
     output logic        ring_in_ready,
     input  logic        ring_out_valid,
@@ -20,7 +21,8 @@ module ring_entry (
     // next is its response, or the command itself when no node took it.
     assign outstanding_next = command_valid || (outstanding && !ring_out_valid);
 
-    // Hold ready low for four cycles after reset so every node is running
+    // Hold ready low for four cycles after reset so every node is running, and
+    // drop it one edge ahead of a new reset so no command transfers into it
     always_ff @(posedge clk_ring) begin
         if (!ring_rst_n) begin
             settle_count  <= 2'd0;
@@ -31,7 +33,7 @@ module ring_entry (
                 settle_count <= settle_count + 2'd1;
             end
             outstanding   <= outstanding_next;
-            ring_in_ready <= settle_count == 2'd3 && !outstanding_next;
+            ring_in_ready <= settle_count == 2'd3 && !outstanding_next && ring_early_n;
         end
     end
 

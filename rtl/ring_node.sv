@@ -47,6 +47,7 @@ module ring_node (
     logic        request_core;
     logic        ack_core;
     logic        ready_core;
+    logic [4:0]  holdoff_count;
     logic        start_core;
     logic        result_error;
     logic [31:0] result_rdata;
@@ -172,6 +173,19 @@ module ring_node (
 
     assign start_core = core_state == CORE_IDLE && ready_core && request_core;
 
+    // Hold the core side unarmed for a while after its reset
+    // A short core reset can end before the ring domain has seen its flag. A
+    // request raised in that window belongs to a command that the flag will end
+    // with error status, so the core side must not execute it. 24 core cycles
+    // outlast the flag's three ring edges while clk_ring is under 9 times slower.
+    always_ff @(posedge clk_core) begin
+        if (!core_rst_n) begin
+            holdoff_count <= 5'd24;
+        end else if (holdoff_count != 5'd0) begin
+            holdoff_count <= holdoff_count - 5'd1;
+        end
+    end
+
     // Run the core handshake
     always_ff @(posedge clk_core) begin
         if (!core_rst_n) begin
@@ -181,7 +195,7 @@ module ring_node (
             access_valid <= 1'b0;
         end else begin
             access_valid <= start_core;
-            if (!request_core) begin
+            if (!request_core && holdoff_count == 5'd0) begin
                 ready_core <= 1'b1;
             end
             case (core_state)
