@@ -1,0 +1,52 @@
+# Top settings
+
+set blocks {mod_slice}
+
+# Floorplan
+set core_margin 1.08
+set channel 10.0
+set north_band 60.0
+set min_east_column 40.0
+set halo_x 2.0
+
+# Rows between the west pins and the slices hold the top's port buffers
+set west_strip 4.32
+
+# Slices keep 5 um north and south, so the 10 um channels hold no rows
+set halo_y 5.0
+set egress_band 12.0
+set macro_gap 7.0
+set link_region_width 12.0
+set egress_region_width 14.0
+
+# Pins by edge, north to south and west to east
+set slice_west_ports {adm_valid adm_verdict adm_grant deq_valid deq_record deq_time}
+set pin_layer(west) M4
+set pin_layer(north) M5
+set pin_layer(east) M4
+set pin_ports(north) {clk_core clk_ring rst_core_n rst_ring_n ring_in_valid ring_in_data ring_in_ready
+                      ring_out_valid ring_out_data scan_en scan_in scan_out}
+set pin_ports(east) {egr_valid egr_data egr_ready egr_crd_valid egr_crd_pipe egr_crd_cells egr_crd_ready}
+set egress_share 0.5
+
+# Power grid
+set strap_pitch 5.4
+set m7_pitch 10.8
+set mesh_pitch 20.0
+set mesh_width 1.6
+set dense_mesh_width 2.0
+
+# Routing
+set min_routing_layer M2
+set max_routing_layer M7
+
+# Scan
+set scan_chains 16
+set scan_max_length 800
+
+# Placement
+set place_density 0.62
+set tap_distance 25
+
+# Pictures
+set image_resolution 0.15
