@@ -1,0 +1,113 @@
+# Mirror-on-drop engine constraints
+
+# Pick the mode and the core period
+set sdc_mode func
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set sdc_mode $::env(SIGNOFF_MODE)
+}
+if {$sdc_mode ni {func shift}} {
+    error "SIGNOFF_MODE must be func or shift, not $sdc_mode"
+}
+set core_period 1041.6
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+    set core_period $::env(CORE_PERIOD_PS)
+}
+set ring_period 5000
+if {$sdc_mode eq "shift"} {
+    set core_period 10000
+    set ring_period 10000
+}
+
+# Define the clocks
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+create_clock -name clk_ring -period $ring_period [get_ports clk_ring]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Propagate once the tree is built
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# Hold scan_en at 0 in func, so that every flop takes its functional data, and at 1 in shift,
+# so that only the chains are timed.
+set_case_analysis [expr {$sdc_mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+
+# Set drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Derate cells, nets and SRAMs
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+set sram_cells [get_lib_cells {*/fakeregfile_128x64 */fakeram7_64x256}]
+set_timing_derate -cell_delay -early 0.90 $sram_cells
+set_timing_derate -cell_delay -late 1.10 $sram_cells
+
+# Find the mean clock arrivals
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk_core]
+set ring_clock [at_mean_arrival clk_ring]
+
+# Budget admission and grants
+set admission [get_ports {adm*_valid* adm*_verdict*}]
+set_input_delay {*}$core_clock -max 650 $admission
+set_input_delay {*}$core_clock -min 0 $admission
+set_output_delay {*}$core_clock -max 650 [get_ports adm*_grant*]
+set_output_delay {*}$core_clock -min 0 [get_ports adm*_grant*]
+
+# Budget dequeue records
+set_input_delay {*}$core_clock -max 450 [get_ports deq*]
+set_input_delay {*}$core_clock -min 0 [get_ports deq*]
+
+# Budget egress and credit returns
+set egress_inputs [get_ports {egr_ready egr_crd_valid egr_crd_pipe* egr_crd_cells*}]
+set egress_outputs [get_ports {egr_valid egr_data* egr_crd_ready}]
+set_input_delay {*}$core_clock -max 450 $egress_inputs
+set_input_delay {*}$core_clock -min 0 $egress_inputs
+set_output_delay {*}$core_clock -max 500 $egress_outputs
+set_output_delay {*}$core_clock -min 0 $egress_outputs
+
+# Budget the register ring
+set ring_inputs [get_ports {ring_in_valid ring_in_data*}]
+set ring_outputs [get_ports {ring_in_ready ring_out_valid ring_out_data*}]
+set_input_delay {*}$ring_clock -max 2000 $ring_inputs
+set_input_delay {*}$ring_clock -min 0 $ring_inputs
+set_output_delay {*}$ring_clock -max 2000 $ring_outputs
+set_output_delay {*}$ring_clock -min 0 $ring_outputs
+
+# Budget the scan chains in shift
+# A chain holds the flops of one clock, either clock, so each scan port is timed against both.
+if {$sdc_mode eq "shift"} {
+    set_input_delay {*}$core_clock -max 5000 [get_ports scan_in*]
+    set_input_delay {*}$core_clock -min 0 [get_ports scan_in*]
+    set_input_delay {*}$ring_clock -max 5000 -add_delay [get_ports scan_in*]
+    set_input_delay {*}$ring_clock -min 0 -add_delay [get_ports scan_in*]
+    set_output_delay {*}$core_clock -max 5000 [get_ports scan_out*]
+    set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
+    set_output_delay {*}$ring_clock -max 5000 -add_delay [get_ports scan_out*]
+    set_output_delay {*}$ring_clock -min 0 -add_delay [get_ports scan_out*]
+} else {
+    # The chains hold still in func, so the scan ports are bounded like asynchronous pins. A budget on both
+    # clocks would read as a crossing into the other clock's chains, and a false path would leave it unbounded.
+    set_max_delay 1000 -ignore_clock_latency -from [get_ports scan_in*]
+    set_false_path -hold -from [get_ports scan_in*]
+    set_max_delay 1000 -ignore_clock_latency -to [get_ports scan_out*]
+}
+
+# Bound the asynchronous resets
+# The reset pins reach only the reset synchronizers, here and in every slice. Bound them to one core
+# period so that every level sees a reset in the same cycle, and cut hold, which has no clock edge to refer to.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}]
+set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]
+
+# Bound the clock-domain crossings
+# The top ring node crosses between the clocks through two-flop synchronizers, and its command and result
+# registers are held stable under the handshake. Bound every crossing to one core period so that held
+# data settles before the far side samples it, and cut hold, since the clocks have no fixed phase.
+# In shift the bound is the shift period, because the scan ports are timed against both clocks there.
+set crossing_bound [expr {$sdc_mode eq "shift" ? 10000 : 1000}]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
+set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
