@@ -102,3 +102,16 @@ ci:
 	bash scripts/ci_checks.sh $(CI_OUT)
 
 .PHONY: ci
+
+# Pictures for the documents, small enough to commit
+DOC_IMAGE_STAGE ?= place
+
+pictures:
+	@mkdir -p doc/img
+	for level in $(slice) $(top); do \
+	    DESIGN=$$level BUILD_DIR=$(BUILD_ROOT)/$$level BLOCKS_DIR=$(BUILD_ROOT) IMAGE_STAGE=$(DOC_IMAGE_STAGE) \
+	    IMAGE_RESOLUTION=0.15 IMAGE_OUT=doc/img/$${level}_$(DOC_IMAGE_STAGE).png \
+	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl || exit 1; \
+	done
+
+.PHONY: pictures

@@ -1,0 +1,67 @@
+Runs
+====
+
+Each row is one flow run that decided something. Timing is at SS with the
+team's constraints (setup WNS and TNS in ps, at the flow's 1.000 ns period and
+at the base 1.0416 ns); hold, overflow and DRC count appear once the clock tree
+and routing exist. Cells are standard cells placed, macros aside. The record
+of each run is in this folder under the run's name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS 1.000 / 1.0416
+     - TNS 1.000
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - p01
+     - 562e697 (64 classes, flow at 1.0416 ns)
+     - mod_slice
+     - detailed placement
+     - +46.3 / +87.9
+     - 0
+     - not built
+     - not routed
+     - not routed
+     - 44,289
+     - 16,362 die
+   * - p01
+     - 562e697
+     - mod_engine
+     - detailed placement
+     - -37.7 / +3.9
+     - -745.7
+     - not built
+     - not routed
+     - not routed
+     - 45,167
+     - 103,612 die
+   * - p02
+     - b177ec0 (48 classes, flow at 1.000 ns)
+     - mod_slice
+     - detailed placement
+     - +85.0 / +126.6
+     - 0
+     - not built
+     - not routed
+     - not routed
+     - 37,395 synthesized
+     - 15,495 die
+   * - p02
+     - b177ec0
+     - mod_engine
+     - detailed placement
+     - -63.4 / -21.8
+     - -487.4
+     - not built
+     - not routed
+     - not routed
+     - 36,895 synthesized
+     - 99,233 die
