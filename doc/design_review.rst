@@ -5,7 +5,7 @@ The plan was reviewed twice before design work, by reading the requirements
 and the plan and working concrete cases through them. Each row gives the
 failing case, its severity, the fix that the specification now carries, and
 the test or run that covers it. Test names are the testbench's ``+test=``
-runs (see the testbench's case list in ``tests/cases``).
+runs.
 
 First review
 ------------
@@ -75,14 +75,14 @@ First review
        the macro outputs, and a ring read of another session changes it.
      - medium
      - The template word is registered at the macro outputs.
-     - ``template`` run
+     - ``templates`` run
    * - R8
      - A 32-bit ring write into a 256-bit template word or a 64-bit threshold
        word overwrites the rest of the word, as neither macro has a mask.
      - medium
      - Whole-word staging registers, loaded by a read command and committed
        in one cycle.
-     - ``template`` and ``latency`` runs
+     - ``templates`` run
    * - R9
      - Two threshold tables stacked need 84 um in a 76 um core, and
        staggered they block the west pins.
@@ -94,13 +94,13 @@ First review
      - A raw 40-bit sojourn does not fit the 20 bits left in the descriptor.
      - low
      - The sojourn is stored shifted by the scale and saturated to 20 bits.
-     - ``latency`` run
+     - ``limits`` run
    * - R11
      - A 65,535-byte copy with a large snap length gives an IPv4 total length
        of 50 + 65,535, which wraps.
      - low
      - The copy length is the least of length, snap length and 65,485.
-     - ``template`` run
+     - ``limits`` run
 
 Second review
 -------------
@@ -141,7 +141,7 @@ Second review
      - The credit is signed (-65,536 to 65,535). Grants need the credit to
        cover the candidate, returns repay a negative count, and an
        adjustment beyond the range ends in error status.
-     - ``credit`` run
+     - ``arbiter`` run
    * - 4
      - The raw word of an uncorrectable descriptor cannot identify its
        buffer, and only the last such descriptor is kept.
@@ -156,7 +156,7 @@ Second review
      - medium
      - Grants alternate strictly between banks in grant order, across single
        and double grants.
-     - ``backpressure`` run
+     - ``arbiter`` and ``backpressure`` runs
    * - 6
      - A ring command in the first cycle after ring reset is dropped by a
        node still in reset, and the host waits forever.
