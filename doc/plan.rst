@@ -649,25 +649,35 @@ and return to 0 at a core reset.
 Floorplan
 ---------
 
-The slice is a 1:2 rectangle with its long side east to west. At 52%
-starting utilization, counting cells and macros over the core at first
-synthesis, the core is sized from the synthesized area (about 152 by 76 um
-for 5,900 um2). Its west edge carries the admission, grant and dequeue pins,
-its east edge ``mq_*`` and ``crd_*``, its north edge ``ring_in_*`` and its
-south edge ``ring_out_*``. The two threshold tables stand side by side
-against the south edge, east of the dequeue port registers, leaving a band at
-least 30 um wide along the west edge free of macros. The four descriptor
-macros stand in two columns against the east edge with their pins facing west.
-Signals route on M1 to M6.
+The slice is a 1:2 rectangle with its long side east to west. Its core is
+sized at first synthesis so that cells and macros fill 52% of it, with a
+1.08 um margin to the die on every side. At 48 classes the slice synthesizes
+to about 7,785 um2 of cells and macros, so the core is 173.9 by 85.9 um and
+the die 176.0 by 88.0 um (run p02). That is larger than the plan's 152 by 76
+um, because the slice has 37,000 cells against an estimate of 22,000.
 
-The top is twice as tall as it is wide (about 200 by 400 um). The slices form
-one column against the west edge, ``u_slice0`` at the north, with plain
-10 um channels, so each pipe's pins lie directly west of its slice. The top's
-logic fills a column about 40 um wide east of the slices and a band about
-60 um tall across the north. The template and counter macros stand in the
-north-east corner, spread with wider M8 and M9 straps above them, and the
-egress pins occupy the northern part of the east edge. The top routes signals
-on M1 to M7; M8 and M9 carry power.
+Its west edge carries the admission, grant and dequeue pins on M4, its east
+edge ``mq_*``, ``crd_*``, the clocks, resets and scan pins, its north edge
+``ring_in_*`` and its south edge ``ring_out_*``, so the ring runs straight
+down the column. The two threshold tables stand side by side against the
+south edge, east of the dequeue port registers. The macros stand at least
+34 um from the west core edge, so a band of 30 um stays free of macros and
+their 2 um halos, and the west pins escape on M2 and M4. The four descriptor
+macros stand in two columns against the east edge with their pins facing west
+toward the lists. The samplers and the arbiter fill the middle. Signals route
+on M1 to M6.
+
+The top is twice as tall as it is wide. Its height is the slice column
+(four slices of 88.0 um and three 10 um channels), a 60 um band across the
+north and the margins, which gives 445.5 um, and its width is half of that,
+222.8 um. That leaves a 4.3 um strip of rows west of the slices for the port
+buffers and an east column of about 40 um. The slices stand against the west
+edge with ``u_slice0`` at the north, so each pipe's pins lie directly west of
+its slice. The template and counter macros stand in the north-east corner and
+the egress pins occupy the northern half of the east edge. Each slice's first
+``mq_*`` link stage is placed beside its east edge, and the second in the
+north band. The top routes signals on M1 to M7, and M8 and M9 carry only
+power.
 
 Clocking and power
 ------------------
