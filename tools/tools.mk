@@ -4,7 +4,13 @@ THREADS ?= 4
 
 SYNTH = gatesyn tools/synth.tcl
 PNR = laypnr -no_splash -threads $(THREADS) -exit
+PNR_HOOKS = tools/hooks.tcl
 SIM = poppy sim
 EQUIV = eqcheck --config
 
 TOOL_VERSIONS := $(shell gatesyn --version 2>&1; laypnr --version 2>&1 | head -1)
+
+# Equivalence and simulation wrappers
+EQUIV_CHECK = bash tools/equiv.sh
+SIM_RTL = bash tools/sim.sh
+SIM_GATES = bash tools/sim.sh --gates
