@@ -269,7 +269,7 @@ module mod_engine_tb;
             return;
         finished = 1'b1;
         if (crd_ready_faults[0] + crd_ready_faults[1] != 0)
-            $display("egr_crd_ready was wrong in %0d cycles of reset and %0d cycles after it",
+            $display("egr_crd_ready was wrong before %0d edges spent in reset and %0d edges run",
                      crd_ready_faults[0], crd_ready_faults[1]);
         $display("run %s: %0d core cycles, %0d egress words, %0d ring commands, %0d errors",
                  test_name, core_edge, egress_count, ring_transfers, errors);
@@ -517,13 +517,15 @@ module mod_engine_tb;
                 for (int index = 0; index < slices[pipe].expected.size(); index++)
                     top.counter_known[{2'(pipe), slices[pipe].expected[index].data[96:91]}] = 1'b0;
             top.reset_state();
-        end else begin
-            if (core_run_edges == 0 && core_reset_edges > 0) begin
-                reset_release_edge = edge_index;
+
+            // A return offered now transfers at the first run edge.
+            if (!core_reset_next) begin
+                reset_release_edge = edge_index + 1;
                 first_return_edge_after_reset = -1;
-                if (core_checks)
-                    $display("core domain runs again from edge %0d", edge_index);
             end
+        end else begin
+            if (core_run_edges == 0 && core_reset_edges > 0 && core_checks)
+                $display("core domain runs again from edge %0d", edge_index);
             core_run_edges++;
         end
 
@@ -551,14 +553,13 @@ module mod_engine_tb;
         if (window_open && egr_valid === 1'b1 && ready)
             window_transfers++;
 
-        // Offer a credit return. The registered ready is 0 at every edge at
-        // which the core domain is in reset and at the first edge after it.
-        crd_ready_expected = !core_reset_next && !in_reset;
+        // Offer a credit return. The ready register is loaded one edge ahead
+        // of the reset, so it is 0 exactly before the edges spent in reset.
+        crd_ready_expected = !core_reset_next;
         if (core_checks && egr_crd_ready !== crd_ready_expected) begin
             if (crd_ready_faults[crd_ready_expected] == 0)
                 fail($sformatf("egr_crd_ready is %b before edge %0d, at which the core domain %s",
-                               egr_crd_ready, edge_index + 1,
-                               text_if(core_reset_next, "is in reset", "has run for one edge or more")));
+                               egr_crd_ready, edge_index + 1, text_if(core_reset_next, "is in reset", "runs")));
             crd_ready_faults[crd_ready_expected]++;
         end
         egr_crd_valid = 1'b0;
@@ -583,8 +584,8 @@ module mod_engine_tb;
                 top.return_count++;
                 if (first_return_edge_after_reset < 0 && core_reset_events > 1) begin
                     first_return_edge_after_reset = edge_index + 1;
-                    $display("first credit return after the core reset transfers at run edge %0d",
-                             edge_index + 1 - reset_release_edge + 1);
+                    $display("first credit return after the core reset transfers at edge %0d, run edge %0d",
+                             edge_index + 1, edge_index + 1 - reset_release_edge + 1);
                 end
             end
         end
@@ -623,15 +624,18 @@ module mod_engine_tb;
 
         if (in_reset && (ring_out_valid !== 1'b0 || ring_in_ready !== 1'b0))
             fail($sformatf("ring_out_valid %b and ring_in_ready %b after a ring reset edge", ring_out_valid, ring_in_ready));
+        if (ring_reset_next && ring_in_ready !== 1'b0)
+            fail($sformatf("ring_in_ready is %b before ring edge %0d, at which the ring domain is in reset",
+                           ring_in_ready, ring_edge + 1));
         if (!in_reset && ring_run_edges <= 3 && ring_in_ready !== 1'b0)
             fail($sformatf("ring_in_ready is 1 after only %0d ring edges out of reset", ring_run_edges));
+        if (!in_reset && !ring_reset_next && ring_run_edges == 4 && ring_in_ready !== 1'b1)
+            fail("ring_in_ready is still 0 after four ring edges out of reset");
         if (!in_reset && ring_in_ready === 1'b1 && ring_first_ready_edge < 0) begin
             ring_first_ready_edge = ring_run_edges;
             if (ring_reset_events > 0)
                 $display("ring_in_ready is 1 after run edge %0d of the ring domain", ring_run_edges);
         end
-        if (!in_reset && ring_first_ready_edge < 0 && ring_run_edges > 12)
-            fail("ring_in_ready still 0 twelve ring cycles after the ring domain left reset");
 
         if (ring_out_valid === 1'b1) begin
             if (ring_outstanding && !ring_response_seen) begin
@@ -961,6 +965,37 @@ module mod_engine_tb;
         $display("%s: counters read back", label);
     endtask
 
+    // Clear every event counter that has counted, one at a time. Each is
+    // read before its own clear, so that a clear that also hits another
+    // counter shows, and read again after it. Run this only once the traffic
+    // has drained.
+    task automatic clear_counts(input string label);
+        string cleared;
+        bit known;
+        for (int pipe = 0; pipe < PIPES; pipe++) begin
+            cleared = "";
+            for (int index = 0; index < 8; index++) begin
+                bit [15:0] address;
+                address = SLICE_GRANT_COUNT + 16'(index);
+                if (slices[pipe].read_value(address, known) == 0)
+                    continue;
+                expect_model(pipe + 1, address, $sformatf("counter %h", address));
+                write_register(pipe + 1, address, 32'hFFFF_FFFF);
+                expect_model(pipe + 1, address, $sformatf("counter %h", address));
+                cleared = {cleared, $sformatf(" %h", address)};
+            end
+            $display("%s: slice %0d counters cleared:%s", label, pipe, cleared);
+        end
+        if (top.copy_count != 0) begin
+            write_register(0, TOP_COPY_COUNT, 32'h1);
+            expect_model(0, TOP_COPY_COUNT, "COPY_COUNT");
+        end
+        if (top.return_count != 0) begin
+            write_register(0, TOP_RETURN_COUNT, 32'h1);
+            expect_model(0, TOP_RETURN_COUNT, "RETURN_COUNT");
+        end
+    endtask
+
     function traffic_profile basic_profile(int first_reason, int last_reason, int verdict_percent,
                                            int record_percent);
         traffic_profile shape;
@@ -1236,6 +1271,35 @@ module mod_engine_tb;
         wait_core(1500);
         drain("run arbiter");
         check_all_counts("run arbiter");
+
+        // Offer every single lane and every pair of lanes. The credit sits
+        // between 512 and 1023, so each outcome's credit update carries bit 9.
+        $display("run arbiter: every single lane and pair of lanes at a credit near 700");
+        for (int pipe = 0; pipe < PIPES; pipe++)
+            adjust_credit(pipe, 700 - slices[pipe].credit, 0);
+        reasons = '{1, 2, 3, 4};
+        lengths = '{64, 64, 64, 64};
+        record_lengths = '{64, 64};
+        queues = '{2, 6};
+        for (int first = 0; first < LANES; first++) begin
+            for (int second = first; second < LANES; second++) begin
+                bit [5:0] lanes;
+                lanes = 6'((1 << first) | (1 << second));
+                for (int pipe = 0; pipe < PIPES; pipe++) begin
+                    pipe_cycle_t cycle;
+                    for (int lane = 0; lane < 2; lane++)
+                        sojourns[lane] = lanes[4 + lane] ? choose_sojourn(pipe, queues[lane], 1'b1) : -1;
+                    cycle = record_cycle(now_time + 40'(directed[pipe].size()), queues, sojourns, record_lengths);
+                    cycle.adm_valid = lanes[3:0];
+                    cycle.adm_verdict = verdict_cycle(lanes[3:0], reasons, lengths).adm_verdict;
+                    directed[pipe].push_back(cycle);
+                end
+            end
+        end
+        wait_directed();
+        drain("run arbiter");
+        check_all_counts("run arbiter");
+        clear_counts("run arbiter");
     endtask
 
     // run random traffic and stalls
@@ -1281,6 +1345,7 @@ module mod_engine_tb;
         end
         for (int session = 0; session < 3; session++)
             expect_model(0, TOP_SEQ + session, $sformatf("SEQ[%0d]", session));
+        clear_counts("run random");
     endtask
 
     // configure traffic for the reset runs
@@ -1296,6 +1361,21 @@ module mod_engine_tb;
         write_register(0, TOP_SNAP_LEN, 256);
         write_register(0, TOP_SESSION_MAP + 4, 1);
         write_register(0, TOP_SNAP_LEN + 1, 1024);
+    endtask
+
+    // offer a return that waits through the reset
+    task automatic offer_return(input int pipe, input int cells);
+        credit_return_t item;
+        item.pipe = pipe;
+        item.cells = cells;
+        item.due_edge = 0;
+        extra_returns.push_back(item);
+    endtask
+
+    task automatic expect_first_return(input string label);
+        if (first_return_edge_after_reset != reset_release_edge)
+            fail($sformatf("%s: the waiting credit return transfers at edge %0d, the core domain runs from edge %0d",
+                           label, first_return_edge_after_reset, reset_release_edge));
     endtask
 
     // reset the core domain in traffic
@@ -1327,9 +1407,17 @@ module mod_engine_tb;
         #0.23;
         rst_core_n = 1'b0;
         wait_core(6);
+        offer_return(0, 3);
+
+        // High reasons are counted with every rate at 0, so these show the
+        // first edge at which each slice takes verdicts again.
+        for (int pipe = 0; pipe < PIPES; pipe++)
+            for (int cycle = 0; cycle < 16; cycle++)
+                directed[pipe].push_back(verdict_cycle(4'hF, '{50, 51 + pipe, 63, 48}, '{64, 64, 64, 64}));
         #0.31;
         rst_core_n = 1'b1;
         wait_core(12);
+        expect_first_return("run core_reset");
 
         // The first command may still meet the reset flag in the ring domain,
         // so it is retried.
@@ -1355,10 +1443,26 @@ module mod_engine_tb;
             expect_model(pipe + 1, SLICE_CREDIT, "CREDIT");
             expect_model(pipe + 1, SLICE_CONTROL, "CONTROL");
             expect_model(pipe + 1, SLICE_RETURN_DISCARD_COUNT, "RETURN_DISCARD_COUNT");
+            expect_model(pipe + 1, SLICE_HIGH_REASON_COUNT, "HIGH_REASON_COUNT");
         end
         expect_model(0, TOP_RETURN_COUNT, "RETURN_COUNT");
         expect_model(0, TOP_COPY_COUNT, "COPY_COUNT");
-        expect_model(0, TOP_SNAP_LEN, "SNAP_LEN[0]");
+
+        // read back the configuration written before the reset
+        for (int pipe = 0; pipe < PIPES; pipe++) begin
+            for (int class_id = 0; class_id <= 6; class_id++)
+                expect_model(pipe + 1, SLICE_SAMPLER_RATE + class_id, $sformatf("SAMPLER_RATE[%0d]", class_id));
+            for (int part = 0; part < 4; part++)
+                expect_model(pipe + 1, SLICE_THRESH_STAGE + part, $sformatf("THRESH_STAGE[%0d]", part));
+            expect_model(pipe + 1, SLICE_ECC_INJECT, "ECC_INJECT");
+        end
+        expect_model(0, TOP_SESSION_MAP + 4, "SESSION_MAP[4]");
+        for (int session = 0; session < 2; session++) begin
+            expect_model(0, TOP_SNAP_LEN + session, $sformatf("SNAP_LEN[%0d]", session));
+            expect_model(0, TOP_SEQ + session, $sformatf("SEQ[%0d]", session));
+        end
+        for (int index = 0; index < 16; index++)
+            expect_model(0, TOP_TEMPLATE_STAGE + index, $sformatf("TEMPLATE_STAGE[%0d]", index));
 
         // restart as software would
         $display("run core_reset: return enable and full pool after the reset");
@@ -1428,9 +1532,11 @@ module mod_engine_tb;
         for (int node = 0; node <= 4; node++)
             expect_error(node, SLICE_ID, 1'b0, 32'd0, "ID during a core reset");
         expect_error(2, SLICE_CONTROL, 1'b1, 32'h101, "CONTROL during a core reset");
+        offer_return(2, 5);
         #0.37;
         rst_core_n = 1'b1;
         wait_ring(4);
+        expect_first_return("run core_reset");
         expect_register(2, SLICE_CONTROL, 32'd0, "CONTROL");
 
         // run traffic after the pulses
@@ -1440,6 +1546,46 @@ module mod_engine_tb;
         wait_core(600);
         drain("run core_reset");
         check_all_counts("run core_reset");
+        slow_core_pulses();
+    endtask
+
+    // Slow the core clock below the ring clock and pulse the core reset
+    // shortly before a ring write. The reset rules of the specification no
+    // longer hold at this ratio, so only the outcome is left open: every
+    // command must still be answered, and the ring must serve the next one.
+    task automatic slow_core_pulses();
+        real normal_period;
+        normal_period = period_ns;
+        $display("run core_reset: core reset pulses before ring writes with clk_core at 12 ns");
+        period_ns = 12.0;
+        wait_core(4);
+        for (int trial = 0; trial < 16; trial++) begin
+            int node;
+            node = (trial % 2 == 0) ? 4 : 1;
+            wait_ring(2);
+            #0.3;
+            rst_core_n = 1'b0;
+            #0.4;
+            rst_core_n = 1'b1;
+            #(2.5 * (trial / 2));
+            ring_access(node, SLICE_SAMPLER_RATE + 30, 1'b1, 32'd7 + trial);
+            $display("run core_reset: write %0.1f ns after the pulse ends with status %0d", 2.5 * (trial / 2), host_error);
+            wait_core(40);
+            ring_access(node, SLICE_ID, 1'b0, 32'd0);
+            if (host_error || host_dropped || host_read_data !== SLICE_ID_VALUE)
+                fail($sformatf("slice %0d reads ID as %h with status %0d after a core reset at a slow core clock",
+                               node - 1, host_read_data, host_error));
+        end
+        period_ns = normal_period;
+        wait_core(8);
+    endtask
+
+    task automatic pulse_ring_reset();
+        rst_ring_n = 1'b0;
+        repeat (3)
+            @(negedge clk_ring);
+        #1.1;
+        rst_ring_n = 1'b1;
     endtask
 
     // reset the ring domain in traffic
@@ -1481,11 +1627,7 @@ module mod_engine_tb;
                     repeat (trial)
                         @(negedge clk_ring);
                     #0.8;
-                    rst_ring_n = 1'b0;
-                    repeat (3)
-                        @(negedge clk_ring);
-                    #1.1;
-                    rst_ring_n = 1'b1;
+                    pulse_ring_reset();
                 end
             join
 
@@ -1505,6 +1647,46 @@ module mod_engine_tb;
             apply_write(node, address, value);
             $display("run ring_reset: reset %0d ring cycles after the transfer, %s, reads %h",
                      trial, text_if(dropped, "dropped", "answered"), value);
+        end
+
+        // Reset the ring domain while slice 3 works on a zero credit
+        // adjustment, which answers three core cycles after it starts. The
+        // reset moves by half a nanosecond from trial to trial, counted from
+        // when the command is presented.
+        for (int trial = 0; trial < 12; trial++) begin
+            fork
+                ring_access(4, SLICE_CREDIT_ADJUST, 1'b1, 32'd0);
+                begin
+                    wait (ring_in_valid === 1'b1);
+                    #(14.0 + 0.5 * trial);
+                    pulse_ring_reset();
+                end
+            join
+            ring_access(4, SLICE_CREDIT, 1'b0, 32'd0);
+            if (host_error || host_dropped)
+                fail("slice 3 does not answer after a ring reset during a credit adjustment");
+        end
+
+        // Pulse the ring reset just before a copy counter read or a template
+        // read reaches the top node, so that the request falls while the
+        // access is still under way.
+        for (int trial = 0; trial < 12; trial++) begin
+            bit [15:0] address;
+            address = (trial % 2 == 0) ? TOP_COUNTER_CMD : TOP_TEMPLATE_CMD;
+            @(negedge clk_ring);
+            fork
+                begin
+                    #0.1;
+                    ring_access(0, address, 1'b1, (trial % 2 == 0) ? 32'h0000_00E8 : 32'h0000_0000);
+                end
+                begin
+                    #(0.4 * (trial / 2));
+                    pulse_ring_reset();
+                end
+            join
+            ring_access(0, TOP_ID, 1'b0, 32'd0);
+            if (host_error || host_dropped || host_read_data !== TOP_ID_VALUE)
+                fail($sformatf("the top does not answer after a ring reset during an access to %h", address));
         end
 
         // read every node's ID
@@ -1580,7 +1762,30 @@ module mod_engine_tb;
         expect_register(2, SLICE_CREDIT, pool, "CREDIT");
         write_register(2, SLICE_ECC_CORRECTED_COUNT, 0);
         expect_register(2, SLICE_ECC_CORRECTED_COUNT, 0, "ECC_CORRECTED_COUNT");
+
+        // one single and one double error in each other slice
+        lengths = '{64, 64, 64, 64};
+        for (int pipe = 0; pipe < PIPES; pipe++) begin
+            if (pipe == 1)
+                continue;
+            $display("run ecc: single and double error in slice %0d", pipe);
+            write_register(pipe + 1, SLICE_SAMPLER_RATE + 7, 1);
+            write_register(pipe + 1, SLICE_CONTROL, 32'h100);
+            adjust_credit(pipe, 20, 0);
+            write_register(pipe + 1, SLICE_ECC_INJECT, 16'h0085 + 16'(pipe));
+            directed[pipe].push_back(verdict_cycle(4'b0001, reasons, lengths));
+            wait_directed();
+            write_register(pipe + 1, SLICE_ECC_INJECT, 16'hF8DB - 16'(pipe));
+            directed[pipe].push_back(verdict_cycle(4'b0010, reasons, lengths));
+            wait_directed();
+            drain("run ecc");
+            expect_model(pipe + 1, SLICE_ECC_CORRECTED_COUNT, "ECC_CORRECTED_COUNT");
+            expect_model(pipe + 1, SLICE_ECC_UNCORRECTABLE_COUNT, "ECC_UNCORRECTABLE_COUNT");
+            for (int part = 0; part < 4; part++)
+                expect_model(pipe + 1, SLICE_ECC_LAST_RAW + part, $sformatf("ECC_LAST_RAW[%0d]", part));
+        end
         check_all_counts("run ecc");
+        clear_counts("run ecc");
     endtask
 
     // check the register map and counters
@@ -1695,6 +1900,104 @@ module mod_engine_tb;
         check_all_counts("run counters");
         write_register(0, TOP_COPY_COUNT, 0);
         expect_register(0, TOP_COPY_COUNT, 0, "COPY_COUNT");
+
+        sweep_registers();
+        sweep_aliases();
+    endtask
+
+    // Give every read-write register a value of its own and read them all
+    // back, then once more after a core reset. The second pass also reads
+    // each sequence number at another cycle, so that a stored bit that does
+    // not hold shows.
+    task automatic sweep_registers();
+        random_source values;
+        values = new(seed + 77);
+        $display("run counters: every read-write register written with its own value");
+        for (int pipe = 0; pipe < PIPES; pipe++) begin
+            write_register(pipe + 1, SLICE_CONTROL, values.next());
+            write_register(pipe + 1, SLICE_ECC_INJECT, values.next());
+            for (int class_id = 0; class_id < SAMPLED_CLASSES; class_id++)
+                write_register(pipe + 1, SLICE_SAMPLER_RATE + class_id, values.next());
+            for (int part = 0; part < 4; part++)
+                write_register(pipe + 1, SLICE_THRESH_STAGE + part, values.next());
+        end
+        for (int class_id = 0; class_id < SAMPLED_CLASSES; class_id++)
+            write_register(0, TOP_SESSION_MAP + class_id, values.next());
+        for (int session = 0; session < SESSIONS; session++) begin
+            write_register(0, TOP_SNAP_LEN + session, values.next());
+            write_register(0, TOP_SEQ + session, values.next());
+        end
+        for (int index = 0; index < 16; index++)
+            write_register(0, TOP_TEMPLATE_STAGE + index, values.next());
+        read_every_register("run counters: every read-write register read back");
+
+        // pulse the core reset and expect every reset value
+        #0.29;
+        rst_core_n = 1'b0;
+        #0.6;
+        rst_core_n = 1'b1;
+        wait_ring(10);
+        read_every_register("run counters: every read-write register read after a core reset");
+    endtask
+
+    task automatic read_every_register(input string label);
+        $display("%s", label);
+        for (int pipe = 0; pipe < PIPES; pipe++) begin
+            expect_model(pipe + 1, SLICE_CONTROL, "CONTROL");
+            expect_model(pipe + 1, SLICE_ECC_INJECT, "ECC_INJECT");
+            for (int class_id = 0; class_id < SAMPLED_CLASSES; class_id++)
+                expect_model(pipe + 1, SLICE_SAMPLER_RATE + class_id, $sformatf("SAMPLER_RATE[%0d]", class_id));
+            for (int part = 0; part < 4; part++)
+                expect_model(pipe + 1, SLICE_THRESH_STAGE + part, $sformatf("THRESH_STAGE[%0d]", part));
+        end
+        for (int class_id = 0; class_id < SAMPLED_CLASSES; class_id++)
+            expect_model(0, TOP_SESSION_MAP + class_id, $sformatf("SESSION_MAP[%0d]", class_id));
+        for (int session = 0; session < SESSIONS; session++) begin
+            expect_model(0, TOP_SNAP_LEN + session, $sformatf("SNAP_LEN[%0d]", session));
+            expect_model(0, TOP_SEQ + session, $sformatf("SEQ[%0d]", session));
+        end
+        for (int index = 0; index < 16; index++)
+            expect_model(0, TOP_TEMPLATE_STAGE + index, $sformatf("TEMPLATE_STAGE[%0d]", index));
+    endtask
+
+    task automatic expect_alias(input int node, input bit [15:0] address, input bit write);
+        expect_error(node, address, write, 32'd0, $sformatf("%h, above the map", address));
+    endtask
+
+    // Set one address bit above each node's map on every register. Each
+    // access must end in error, and writes go to writable registers and reads
+    // to readable ones, so that a decode that ignores the bit would answer.
+    task automatic sweep_aliases();
+        bit [15:0] slice_read[$];
+        bit [15:0] slice_write[$];
+        bit [15:0] top_read[$];
+        bit [15:0] top_write[$];
+        slice_read = '{SLICE_ID, SLICE_CREDIT, SLICE_ECC_LAST_SLOT, SLICE_ECC_LAST_RAW + 16'd3};
+        slice_write = '{SLICE_CONTROL, SLICE_CREDIT_ADJUST, SLICE_ECC_INJECT, SLICE_THRESH_CMD,
+                        SLICE_GRANT_COUNT, SLICE_SAMPLER_RATE + 16'd1, SLICE_THRESH_STAGE + 16'd1};
+        top_read = '{TOP_ID, TOP_COUNTER_LO, TOP_COUNTER_HI, TOP_SEQ + 16'd7};
+        top_write = '{TOP_COPY_COUNT, TOP_RETURN_COUNT, TOP_SESSION_MAP + 16'd3, TOP_SNAP_LEN + 16'd2,
+                      TOP_TEMPLATE_STAGE + 16'd4, TOP_TEMPLATE_CMD, TOP_COUNTER_CMD};
+        $display("run counters: addresses with one bit set above the register map");
+        for (int node = 0; node <= PIPES; node++) begin
+            for (int bit_index = (node == 0) ? 11 : 10; bit_index < 16; bit_index++) begin
+                bit [15:0] alias_bit;
+                alias_bit = 16'(1 << bit_index);
+                foreach (slice_read[index])
+                    if (node != 0)
+                        expect_alias(node, slice_read[index] | alias_bit, 1'b0);
+                foreach (slice_write[index])
+                    if (node != 0)
+                        expect_alias(node, slice_write[index] | alias_bit, 1'b1);
+                foreach (top_read[index])
+                    if (node == 0)
+                        expect_alias(node, top_read[index] | alias_bit, 1'b0);
+                foreach (top_write[index])
+                    if (node == 0)
+                        expect_alias(node, top_write[index] | alias_bit, 1'b1);
+            end
+        end
+        check_all_counts("run counters");
     endtask
 
     // check templates and staging
@@ -1801,6 +2104,121 @@ module mod_engine_tb;
         expect_model(0, TOP_SEQ + 2, "SEQ[2]");
     endtask
 
+    // rank same-class events on every sampler
+    task automatic sweep_samplers();
+        int rates[8];
+        bit [3:0] patterns[7];
+        int reasons[4];
+        int lengths[4];
+        int queues[2];
+        longint sojourns[2];
+        int record_lengths[2];
+        bit [1:0] late_lanes[6];
+
+        $display("run limits: every sampler at rates 1 to 7 and 300");
+        rates = '{1, 2, 3, 4, 5, 6, 7, 300};
+        for (int pipe = 0; pipe < PIPES; pipe++) begin
+            for (int class_id = 0; class_id < SAMPLED_CLASSES; class_id++)
+                write_register(pipe + 1, SLICE_SAMPLER_RATE + class_id, rates[(class_id + pipe) % 8]);
+            write_register(pipe + 1, SLICE_CONTROL, 32'h100);
+            adjust_credit(pipe, 2000, 0);
+        end
+        returns_on = 1'b1;
+        return_delay = 10;
+
+        // Send up to four events of one class a cycle, then the next class.
+        // The credit covers every candidate, so each decision shows on the
+        // grants, and idle cycles let egress keep the banks from filling.
+        $display("run limits: drop classes, four lanes of one class");
+        patterns = '{4'hF, 4'hF, 4'b0111, 4'b1110, 4'b1011, 4'b1101, 4'b0101};
+        lengths = '{64, 64, 64, 64};
+        for (int class_id = 1; class_id < 64; class_id++) begin
+            reasons = '{class_id, class_id, class_id, class_id};
+            for (int pipe = 0; pipe < PIPES; pipe++) begin
+                foreach (patterns[index])
+                    directed[pipe].push_back(verdict_cycle(patterns[index], reasons, lengths));
+                for (int cycle = 0; cycle < 14; cycle++)
+                    directed[pipe].push_back(idle_cycle());
+            end
+        end
+        wait_directed();
+
+        // send late records on one or both lanes
+        $display("run limits: late dequeues on one and both lanes");
+        late_lanes = '{2'b11, 2'b01, 2'b11, 2'b10, 2'b11, 2'b11};
+        record_lengths = '{64, 64};
+        queues = '{1, 6};
+        for (int round = 0; round < 4; round++) begin
+            foreach (late_lanes[index]) begin
+                for (int pipe = 0; pipe < PIPES; pipe++) begin
+                    for (int lane = 0; lane < 2; lane++)
+                        sojourns[lane] = choose_sojourn(pipe, queues[lane], late_lanes[index][lane]);
+                    directed[pipe].push_back(record_cycle(now_time + 40'(directed[pipe].size()), queues, sojourns,
+                                                          record_lengths));
+                end
+            end
+        end
+        wait_directed();
+        drain("run limits");
+    endtask
+
+    // Walk the credit range of one slice, then discard returns and skip
+    // records. The slice must be idle.
+    task automatic walk_credit_range(input int pipe);
+        credit_return_t item;
+        int node;
+        node = pipe + 1;
+        $display("run limits: credit range of slice %0d", pipe);
+        adjust_credit(pipe, -slices[pipe].credit, 0);
+        write_register(node, SLICE_CONTROL, 32'h100);
+        adjust_credit(pipe, 65535, 0);
+        expect_register(node, SLICE_CREDIT, 32'd65535, "CREDIT");
+        adjust_credit(pipe, 1, 1);
+        expect_register(node, SLICE_CREDIT, 32'd65535, "CREDIT");
+        item.pipe = pipe;
+        item.cells = 511;
+        extra_returns.push_back(item);
+        wait_core(RETURN_WINDOW + 8);
+        expect_register(node, SLICE_CREDIT, 32'd65535, "CREDIT");
+        expect_model(node, SLICE_CREDIT_OVERFLOW_COUNT, "CREDIT_OVERFLOW_COUNT");
+        adjust_credit(pipe, -65536, 0);
+        expect_register(node, SLICE_CREDIT, 32'hFFFF_FFFF, "CREDIT");
+        adjust_credit(pipe, -65536, 1);
+        adjust_credit(pipe, -65535, 0);
+        expect_register(node, SLICE_CREDIT, 32'hFFFF_0000, "CREDIT");
+        adjust_credit(pipe, -1, 1);
+        adjust_credit(pipe, 65535, 0);
+        adjust_credit(pipe, 1, 0);
+        expect_register(node, SLICE_CREDIT, 32'd0, "CREDIT");
+
+        // discard returns without return enable
+        $display("run limits: returns discarded by slice %0d without return enable", pipe);
+        write_register(node, SLICE_CONTROL, 32'h000);
+        for (int count = 0; count < 3; count++) begin
+            item.cells = 5 + count;
+            extra_returns.push_back(item);
+        end
+        wait_core(RETURN_WINDOW + 8);
+        expect_model(node, SLICE_RETURN_DISCARD_COUNT, "RETURN_DISCARD_COUNT");
+        expect_register(node, SLICE_CREDIT, 32'd0, "CREDIT");
+
+        // A write skips the records of both lanes and a read those of lane 0.
+        $display("run limits: threshold commands against records of slice %0d", pipe);
+        write_threshold_word(pipe, 3, 64'd0);
+        profile[pipe] = basic_profile(1, 1, 0, 100);
+        profile[pipe].queues.delete();
+        for (int queue = 12; queue < 16; queue++)
+            profile[pipe].queues.push_back(queue);
+        traffic_on[pipe] = 1'b1;
+        wait_core(20);
+        write_register(node, SLICE_THRESH_CMD, 32'h103);
+        write_register(node, SLICE_THRESH_CMD, 32'h003);
+        wait_core(10);
+        traffic_on[pipe] = 1'b0;
+        slices[pipe].thresh_skip_count += 3;
+        expect_model(node, SLICE_THRESH_SKIP_COUNT, "THRESH_SKIP_COUNT");
+    endtask
+
     // check limits and saturation
     task automatic run_limits();
         int reasons[4];
@@ -1809,8 +2227,6 @@ module mod_engine_tb;
         longint sojourns[2];
         int record_lengths[2];
         bit [39:0] time_now;
-        credit_return_t item;
-        int discarded;
 
         $display("run limits: configuring");
         setup_thresholds();
@@ -1869,56 +2285,8 @@ module mod_engine_tb;
         drain("run limits");
 
         // walk the credit range
-        $display("run limits: credit range");
-        write_register(4, SLICE_CONTROL, 32'h100);
-        adjust_credit(3, 65535, 0);
-        expect_register(4, SLICE_CREDIT, 32'd65535, "CREDIT");
-        adjust_credit(3, 1, 1);
-        expect_register(4, SLICE_CREDIT, 32'd65535, "CREDIT");
-        item.pipe = 3;
-        item.cells = 511;
-        extra_returns.push_back(item);
-        wait_core(RETURN_WINDOW + 8);
-        expect_register(4, SLICE_CREDIT, 32'd65535, "CREDIT");
-        expect_register(4, SLICE_CREDIT_OVERFLOW_COUNT, 32'd1, "CREDIT_OVERFLOW_COUNT");
-        adjust_credit(3, -65536, 0);
-        expect_register(4, SLICE_CREDIT, 32'hFFFF_FFFF, "CREDIT");
-        adjust_credit(3, -65536, 1);
-        adjust_credit(3, -65535, 0);
-        expect_register(4, SLICE_CREDIT, 32'hFFFF_0000, "CREDIT");
-        adjust_credit(3, -1, 1);
-        adjust_credit(3, 65535, 0);
-        adjust_credit(3, 1, 0);
-        expect_register(4, SLICE_CREDIT, 32'd0, "CREDIT");
-
-        // discard returns without return enable
-        $display("run limits: returns discarded without return enable");
-        write_register(4, SLICE_CONTROL, 32'h000);
-        discarded = 0;
-        for (int count = 0; count < 3; count++) begin
-            item.cells = 5 + count;
-            extra_returns.push_back(item);
-            discarded++;
-        end
-        wait_core(RETURN_WINDOW + 8);
-        expect_register(4, SLICE_RETURN_DISCARD_COUNT, discarded, "RETURN_DISCARD_COUNT");
-        expect_register(4, SLICE_CREDIT, 32'd0, "CREDIT");
-
-        // skip records during table commands
-        $display("run limits: threshold commands against records");
-        write_threshold_word(3, 3, 64'd0);
-        profile[3] = basic_profile(1, 1, 0, 100);
-        profile[3].queues.delete();
-        for (int queue = 12; queue < 16; queue++)
-            profile[3].queues.push_back(queue);
-        traffic_on[3] = 1'b1;
-        wait_core(20);
-        write_register(4, SLICE_THRESH_CMD, 32'h103);
-        write_register(4, SLICE_THRESH_CMD, 32'h003);
-        wait_core(10);
-        traffic_on[3] = 1'b0;
-        slices[3].thresh_skip_count += 3;
-        expect_model(4, SLICE_THRESH_SKIP_COUNT, "THRESH_SKIP_COUNT");
+        for (int pipe = 0; pipe < PIPES; pipe++)
+            walk_credit_range(pipe);
 
         // reload a sampler by a rate write
         $display("run limits: sampler countdown and reload");
@@ -1940,14 +2308,45 @@ module mod_engine_tb;
         directed[1].push_back(verdict_cycle(4'hF, reasons, lengths));
         wait_directed();
         drain("run limits");
+        sweep_samplers();
         check_all_counts("run limits");
+        clear_counts("run limits");
+    endtask
+
+    // Hold egress until no pipe of the mask has had a grant for 100 cycles,
+    // that is until their banks are full.
+    task automatic fill_banks(input bit [3:0] pipes, input int limit);
+        int quiet_cycles[PIPES];
+        int waited;
+        bit stopped;
+        egress_mode = 1;
+        foreach (quiet_cycles[pipe])
+            quiet_cycles[pipe] = 0;
+        stopped = 1'b0;
+        waited = 0;
+        while (!stopped && waited < limit) begin
+            longint earlier[PIPES];
+            foreach (grants_seen[pipe])
+                earlier[pipe] = grants_seen[pipe];
+            @(negedge clk_core);
+            waited++;
+            stopped = 1'b1;
+            foreach (grants_seen[pipe]) begin
+                quiet_cycles[pipe] = (grants_seen[pipe] == earlier[pipe]) ? quiet_cycles[pipe] + 1 : 0;
+                if (pipes[pipe] && quiet_cycles[pipe] < 100)
+                    stopped = 1'b0;
+            end
+        end
+        foreach (quiet_cycles[pipe])
+            if (pipes[pipe])
+                $display("run backpressure: pipe %0d holds %0d descriptors, no grant for %0d cycles",
+                         pipe, slices[pipe].expected.size(), quiet_cycles[pipe]);
+        if (!stopped)
+            fail($sformatf("grants did not stop within %0d cycles while egress was held", limit));
     endtask
 
     // fill the banks behind egress
     task automatic run_backpressure();
-        int quiet_cycles[PIPES];
-        bit stopped;
-
         $display("run backpressure: configuring");
         setup_thresholds();
         setup_session(0, 1000);
@@ -1958,35 +2357,24 @@ module mod_engine_tb;
             adjust_credit(pipe, 30000, 0);
             profile[pipe] = basic_profile(1, 8, 100, 0);
             profile[pipe].admit_percent = 0;
-            profile[pipe].single_event = 1'b1;
             profile[pipe].max_length = 2000;
         end
         returns_on = 1'b1;
         return_delay = 30;
 
-        $display("run backpressure: egress held");
-        egress_mode = 1;
+        // Grant pairs, so that each bank takes a slot every cycle, while
+        // never-used slots remain. Every returned slot then meets a grant on
+        // its bank.
+        $display("run backpressure: pairs with egress ready");
+        egress_mode = 0;
         foreach (traffic_on[pipe])
             traffic_on[pipe] = 1'b1;
-        foreach (quiet_cycles[pipe])
-            quiet_cycles[pipe] = 0;
-        for (int cycle = 0; cycle < 700; cycle++) begin
-            longint earlier[PIPES];
-            foreach (grants_seen[pipe])
-                earlier[pipe] = grants_seen[pipe];
-            @(negedge clk_core);
-            foreach (grants_seen[pipe])
-                quiet_cycles[pipe] = (grants_seen[pipe] == earlier[pipe]) ? quiet_cycles[pipe] + 1 : 0;
-        end
-        stopped = 1'b1;
-        foreach (quiet_cycles[pipe]) begin
-            $display("run backpressure: pipe %0d holds %0d descriptors, no grant for %0d cycles",
-                     pipe, slices[pipe].expected.size(), quiet_cycles[pipe]);
-            if (quiet_cycles[pipe] < 100)
-                stopped = 1'b0;
-        end
-        if (!stopped)
-            fail("grants did not stop while egress was held");
+        wait_core(100);
+
+        $display("run backpressure: egress held");
+        foreach (profile[pipe])
+            profile[pipe].single_event = 1'b1;
+        fill_banks(4'hF, 1000);
 
         // offer pairs to full banks
         $display("run backpressure: pairs against full banks");
@@ -2007,6 +2395,37 @@ module mod_engine_tb;
         egress_mode = 0;
         drain("run backpressure");
         check_all_counts("run backpressure");
+
+        // Work one pipe at a time, so that it has egress to itself. A few
+        // slots leave a full bank with no grant, which puts returns on an
+        // empty free list, and grants then take them back. After that the
+        // bank runs at its last free slot while egress is ready half the time.
+        for (int pipe = 0; pipe < PIPES; pipe++) begin
+            $display("run backpressure: pipe %0d alone at full banks", pipe);
+            profile[pipe].single_event = 1'b1;
+            profile[pipe].verdict_percent = 100;
+            traffic_on[pipe] = 1'b1;
+            fill_banks(4'(1 << pipe), 1000);
+            traffic_on[pipe] = 1'b0;
+            wait_core(8);
+            egress_mode = 0;
+            wait_core(12);
+            egress_mode = 1;
+            wait_core(8);
+            traffic_on[pipe] = 1'b1;
+            fill_banks(4'(1 << pipe), 1000);
+            egress_mode = 2;
+            for (int percent = 30; percent <= 70; percent += 20) begin
+                egress_percent = percent;
+                profile[pipe].single_event = 1'b1;
+                wait_core(150);
+                profile[pipe].single_event = 1'b0;
+                wait_core(150);
+            end
+            drain("run backpressure");
+        end
+        check_all_counts("run backpressure");
+        clear_counts("run backpressure");
     endtask
 
     // select and start a run
