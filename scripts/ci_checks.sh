@@ -29,15 +29,19 @@ signoff_check() {
     grep -qE "^SIGNOFF (PASS|PARTIAL|OPEN)" "$log"
 }
 
-check signoff_top_function signoff_check "$out/signoff_top_function.txt" signoff/mod_engine.toml --only lock,design,bench,mutants --out "$out/signoff-top"
+check signoff_top_function signoff_check "$out/signoff_top_function.txt" signoff/mod_engine.toml --only lock,design,bench,coverage,mutants --out "$out/signoff-top"
 check signoff_slice_function signoff_check "$out/signoff_slice_function.txt" signoff/mod_slice.toml --only lock,design,bench --out "$out/signoff-slice"
 check flow_slice make place-slice
 check floorplan_slice make check-slice
 check floorplan_bad_case make check-cases
 check equivalence_slice make equiv-slice
+check scan_shift_slice make scan-sim-slice
+check reset_simulation make reset-sim
+check own_checks_bad_cases make verify-cases
 check early_slice signoff_check "$out/early_slice.txt" signoff/mod_slice.toml --early build/mod_slice/place.def --out "$out/early-slice"
-check flow_top_synthesis make synth-top
-check early_top signoff_check "$out/early_top.txt" signoff/mod_engine.toml --early build/mod_engine/synth.v --out "$out/early-top"
+check flow_top make place-top
+check early_top signoff_check "$out/early_top.txt" signoff/mod_engine.toml --early build/mod_engine/place.def --out "$out/early-top"
+check vt_share make vt-share
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
