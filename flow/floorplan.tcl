@@ -48,13 +48,24 @@ proc macros_of {master} {
     lmap pair [lsort -dictionary -index 0 $found] { lindex $pair 1 }
 }
 
-# Fix a macro at a place and orientation
+# Fix a macro near a place, with its pins moved onto the routing tracks
 proc place_macro_at {inst x y orient} {
-    global dbu
-    $inst setOrient $orient
-    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    global dbu block
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+
+    # Start an SRAM on a vertical M5 track, so that the vias up from its west pins stay clear of its supply stripes
+    if {[[$inst getMaster] getName] in {fakeram_256x64 fakeregfile_128x64 fakeram7_64x256}} {
+        set tracks [[$block findTrackGrid [[[ord::get_db] getTech] findLayer M5]] getGridX]
+        set origin [lindex $tracks 0]
+        set pitch [expr {[lindex $tracks 1] - $origin}]
+        lassign [$inst getLocation] x y
+        $inst setPlacementStatus PLACED
+        $inst setLocation [expr {$origin + ($x - $origin) / $pitch * $pitch}] $y
+    }
     $inst setPlacementStatus FIRM
+    lassign [lmap value [$inst getLocation] { expr {$value / double($dbu)} }] x y
     puts [format "macro %-40s %-24s at %8.3f %8.3f %s" [$inst getName] [[$inst getMaster] getName] $x $y $orient]
+    list $x $y
 }
 
 
@@ -116,8 +127,8 @@ proc place_edge_pins {edge layer ports from to} {
     puts [format "pins %-5s %4d on %s, %.3f um apart" $edge $count $layer $step]
 }
 
-# Keep the cells of a pattern inside a box
-proc fence {name pattern box} {
+# Keep the cells of some patterns inside a box
+proc fence {name patterns box} {
     global block dbu
     set region [odb::dbRegion_create $block $name]
     lassign [lmap value $box { expr {round($value * $dbu)} }] x0 y0 x1 y1
@@ -125,9 +136,12 @@ proc fence {name pattern box} {
     set group [odb::dbGroup_create $region $name]
     set members 0
     foreach inst [$block getInsts] {
-        if {[string match $pattern [$inst getName]]} {
-            $group addInst $inst
-            incr members
+        foreach pattern $patterns {
+            if {[string match $pattern [$inst getName]]} {
+                $group addInst $inst
+                incr members
+                break
+            }
         }
     }
     puts [format "fence %-13s %5d cells in %s" $name $members [lmap value $box { format %.1f $value }]]
@@ -231,15 +245,26 @@ if {$design eq "mod_slice"} {
         set y [expr {$y + $slice_height + $channel}]
     }
 
-    # Spread the template and counter macros along the north edge, east of the slice column
-    set x [expr {$core_urx - $egress_band}]
-    foreach master {fakeram7_64x256 fakeregfile_128x64} {
-        foreach macro [lreverse [macros_of $master]] {
-            lassign [size_of $macro] width height
-            set x [expr {$x - $width}]
-            place_macro_at $macro [snap_down $x $site_width] [snap_down [expr {$core_ury - $height}] $row_height] R0
-            set x [expr {$x - $macro_gap}]
-        }
+    # Put the template macros in the north-east corner and the counters west of them, all pins facing west
+    set x $core_urx
+    set gap 0.0
+    set macro_south $core_ury
+    foreach macro [concat [lreverse [macros_of fakeram7_64x256]] [lreverse [macros_of fakeregfile_128x64]]] {
+        lassign [size_of $macro] width height
+        lassign [place_macro_at $macro [snap_down [expr {$x - $gap - $width}] $site_width] \
+                     [snap_down [expr {$core_ury - $height}] $row_height] R0] x y
+        set macro_south [expr {min($macro_south, $y)}]
+        set gap [expr {[[$macro getMaster] getName] eq "fakeram7_64x256" ? $template_gap : $counter_gap}]
+    }
+    set west_macro $x
+
+    # Keep cells out of a strip in front of the counters' pins, which face the crowded north band.
+    # The blockage is soft, because the row-end caps of the halo lie under it.
+    foreach macro [macros_of fakeregfile_128x64] {
+        set box [$macro getBBox]
+        set keepout [odb::dbBlockage_create $block [expr {[$box xMin] - round($pin_keepout * $dbu)}] [$box yMin] \
+                         [$box xMin] [$box yMax]]
+        $keepout setSoft
     }
 
     # Place each pipe's pins straight west of its slice's pins
@@ -260,9 +285,16 @@ if {$design eq "mod_slice"} {
     }
     puts "pins west  $placed beside the slices"
 
-    # Place the other pins, egress on the northern part of the east edge
-    set edge_span(north) [list $core_llx $core_urx]
-    set edge_span(east) [list [expr {$core_ury - $egress_share * $core_height}] $core_ury]
+    # Bring clk_core in at the north end of the trunk between the slice column and the east column
+    set slice_east [expr {$core_llx + $west_strip + $slice_width}]
+    set trunk_x [snap [expr {$slice_east + $halo_x + $link_region_width / 2.0}] $site_width]
+    place_pin_beside clk_core north $pin_layer(north) $trunk_x
+    puts [format "pins clk_core on the north edge at x %.3f" $trunk_x]
+
+    # Place the other north pins west of the macros, and egress on the east edge below them
+    set edge_span(north) [list $core_llx [expr {$west_macro - $halo_x}]]
+    set edge_span(east) [list [expr {$core_ury - $egress_share * $core_height}] [expr {$macro_south - $halo_y}]]
+    set pin_ports(north) [lsearch -all -inline -not -exact $pin_ports(north) clk_core]
     foreach edge {north east} {
         set ports [ports_of $pin_ports($edge)]
         lassign $edge_span($edge) from to
@@ -283,8 +315,9 @@ if {$design eq "mod_slice"} {
 
     # Fence the egress output register along the egress pins, leaving its ready register free,
     # because that one stalls the whole header pipeline
+    set band_south [expr {[[[lindex $slices 0] getBBox] yMax] / double($dbu) + $halo_y}]
     fence egress "u_egress_output.egr_*" [list [expr {$core_urx - $egress_region_width}] [lindex $edge_span(east) 0] \
-                                          $core_urx [lindex $edge_span(east) 1]]
+                                          $core_urx [expr {min([lindex $edge_span(east) 1], $band_south)}]]
 }
 
 # Cut rows around macros and insert taps

@@ -14,8 +14,11 @@ set west_strip 4.32
 
 # Slices keep 5 um north and south, so the 10 um channels hold no rows
 set halo_y 5.0
-set egress_band 12.0
-set macro_gap 7.0
+
+# The north-east macros face west, so each gap carries the pins of the macro east of it
+set template_gap 9.0
+set counter_gap 10.0
+set pin_keepout 4.0
 set link_region_width 12.0
 set egress_region_width 14.0
 
@@ -36,9 +39,20 @@ set mesh_pitch 20.0
 set mesh_width 1.6
 set dense_mesh_width 2.0
 
+# Clock tree and timing repair
+# A path that meets 1.000 ns with the setup margin keeps the 55 ps that the base needs at 960 MHz.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_max_skew 20
+set setup_margin 15
+set hold_margin 10
+set block_clock_buffer BUFx4_ASAP7_75t_L
+set block_clock_step 15
+
 # Routing
 set min_routing_layer M2
 set max_routing_layer M7
+set routing_adjustment 0.25
 
 # Scan
 set scan_chains 16

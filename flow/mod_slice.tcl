@@ -26,9 +26,18 @@ set pin_ports(south) {ring_out_valid ring_out_data}
 # Power grid
 set strap_pitch 5.4
 
+# Clock tree and timing repair
+# A path that meets 1.000 ns with the setup margin keeps the 55 ps that the base needs at 960 MHz.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_max_skew 20
+set setup_margin 15
+set hold_margin 10
+
 # Routing
 set min_routing_layer M2
 set max_routing_layer M6
+set routing_adjustment 0.25
 
 # Scan
 set scan_chains 12

@@ -4,31 +4,29 @@ source flow/setup.tcl
 source flow/scan.tcl
 open_stage pdn
 
-# Read constraints, wire models and layers
+# Read constraints, wire models, layers and barred cells
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
-
-# Bar cells without a scan twin and those the platform bars
-set_dont_use {DFFHQx4_* DFFLQx4_* DHLx* DLLx* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
+set_dont_use $dont_use_cells
 
 # Place roughly, then stitch the chains by location
-global_placement -density $place_density -random_seed 1
+place_globally -density $place_density
 scan_stitch_chains $scan_chains $scan_max_length
 
 # Place for timing
-global_placement -timing_driven -incremental -density $place_density -random_seed 1
+place_globally -timing_driven -incremental -density $place_density
 
 # Buffer ports and repair slew, capacitance and fanout
 estimate_parasitics -placement
 buffer_ports
-repair_design -case_ports
+repair_drivers
 detailed_placement
 improve_placement
 
 # Repair again, because legalization stretches some nets past their slew limit
 estimate_parasitics -placement
-repair_design -case_ports
+repair_drivers
 detailed_placement
 check_placement -verbose
 

@@ -53,7 +53,7 @@ proc remove_unloaded {net} {
     }
 }
 
-# Swap every flop but the reset synchronizers' for its scan twin
+# Swap every flop but the reset synchronizers' for its scan twin, in LVT, the base threshold of every register
 proc scan_swap_flops {} {
     set block [ord::get_db_block]
     set db [ord::get_db]
@@ -75,7 +75,7 @@ proc scan_swap_flops {} {
             incr kept
             continue
         }
-        if {![regexp {^DFF(H|L)QNx(\d)_ASAP7_75t_(\w+)$} $master -> edge drive flavor]} {
+        if {![regexp {^DFF(H|L)QNx(\d)_ASAP7_75t_\w+$} $master -> edge drive]} {
             error "flop $name is a $master, which has no scan twin"
         }
         set nets {}
@@ -86,7 +86,7 @@ proc scan_swap_flops {} {
         }
         set group [$inst getGroup]
         odb::dbInst_destroy $inst
-        set twin [odb::dbInst_create $block [$db findMaster SDF${edge}x${drive}_ASAP7_75t_$flavor] $name]
+        set twin [odb::dbInst_create $block [$db findMaster SDF${edge}x${drive}_ASAP7_75t_L] $name]
         if {$group ne "NULL"} {
             $group addInst $twin
         }

@@ -7,23 +7,38 @@ set corner SS
 if {[info exists ::env(CORNER)]} {
     set corner $::env(CORNER)
 }
+set timing_corners {SS FF}
 source flow/$design.tcl
+source $::env(PNR_HOOKS)
 
 set stage_start [clock milliseconds]
 
-# Read cell and macro views of the corner
-proc read_libraries {corner} {
+# Bar cells without a scan twin, those the platform bars, and SLVT registers, because LVT is the base threshold
+set dont_use_cells {DFFHQx4_* DFFLQx4_* DHLx* DLLx* ICG* *x1p*_ASAP7* *xp*_ASAP7* DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL}
+
+# List the cell, macro and block views of a corner
+proc library_files {corner} {
     global platform blocks
+    set files {}
     foreach vt {LVT SLVT} {
         foreach group {AO INVBUF OA SIMPLE SEQ} {
-            read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]
+            lappend files [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]
         }
     }
     foreach macro {fakeram_256x64 fakeregfile_128x64 fakeram7_64x256} {
-        read_liberty $platform/lib/NLDM/$macro.lib
+        lappend files $platform/lib/NLDM/$macro.lib
     }
     foreach block $blocks {
-        read_liberty $::env(BLOCKS_DIR)/$block/abstract/${block}_$corner.lib
+        lappend files $::env(BLOCKS_DIR)/$block/views/${block}_$corner.lib
+    }
+    return $files
+}
+
+# Read the views of a corner, into a scene of that name where several are loaded
+proc read_libraries {corner {scene ""}} {
+    set into [expr {$scene eq "" ? {} : [list -corner $scene]}]
+    foreach file [library_files $corner] {
+        read_liberty {*}$into $file
     }
 }
 
@@ -37,15 +52,61 @@ proc read_physical {} {
         read_lef $platform/lef/$macro.lef
     }
     foreach block $blocks {
-        read_lef $::env(BLOCKS_DIR)/$block/abstract/$block.lef
+        read_lef $::env(BLOCKS_DIR)/$block/views/$block.lef
     }
 }
 
-# Open the previous stage
-proc open_stage {name} {
+# Open the previous stage at the setup corner alone, or at several corners
+proc open_stage {name {corners {}}} {
     global build corner
-    read_libraries $corner
+    if {[llength $corners]} {
+        define_corners {*}$corners
+        foreach each $corners {
+            read_libraries $each $each
+        }
+    } else {
+        read_libraries $corner
+    }
     read_db $build/$name.odb
+}
+
+# Read the constraints of both modes, func for the commands and shift in scenes of its own at each corner
+proc read_modes {corners} {
+    set_mode func
+    read_constraints
+    foreach corner $corners {
+        define_scene ${corner}_shift -mode shift -liberty [library_files $corner]
+    }
+}
+
+proc read_constraints {} {
+    read_sdc $::env(SDC)
+    set ::env(SIGNOFF_MODE) shift
+    read_sdc -mode shift $::env(SDC)
+    unset ::env(SIGNOFF_MODE)
+}
+
+# Report setup at both core periods, and hold at every corner loaded
+proc report_stage_timing {stage corners} {
+    global build
+    set period_kept $::env(CORE_PERIOD_PS)
+    foreach period {1041.6 1000} {
+        set ::env(CORE_PERIOD_PS) $period
+        read_sdc $::env(SDC)
+        set tag [format %.4f [expr {$period / 1000.0}]]
+        report_checks -path_delay max -corner SS -group_path_count 10 -sort_by_slack -format full_clock_expanded \
+            -fields {slew cap fanout} > $build/${stage}_timing_$tag.rpt
+        puts [format "setup at %s ns: wns %.1f ps, tns %.1f ps" $tag [worst_slack -max -corner SS] \
+            [total_negative_slack -max -corner SS]]
+    }
+    set ::env(CORE_PERIOD_PS) $period_kept
+    read_sdc $::env(SDC)
+    foreach corner $corners {
+        report_checks -path_delay min -corner $corner -group_path_count 10 -sort_by_slack -format full_clock_expanded \
+            -fields {slew cap fanout} > $build/${stage}_hold_$corner.rpt
+        puts [format "hold at %s: wns %.1f ps, tns %.1f ps, in shift %.1f ps" $corner [worst_slack -min -corner $corner] \
+            [total_negative_slack -min -corner $corner] [worst_slack -min -scene ${corner}_shift]]
+    }
 }
 
 # Save this stage

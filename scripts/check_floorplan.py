@@ -214,8 +214,10 @@ def box_of(component, macros):
     return (x, y, x + width, y + height)
 
 
-def overlap(first, second):
-    return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
+# Boxes that only touch do not overlap, to within a database unit
+def overlap(first, second, tolerance=0.0005):
+    return (first[0] < second[2] - tolerance and second[0] < first[2] - tolerance
+            and first[1] < second[3] - tolerance and second[1] < first[3] - tolerance)
 
 
 def check_outline(level, design, settings):
@@ -517,7 +519,7 @@ def main():
     lefs += [os.path.join(platform, "lef", f"{macro}.lef")
              for macro in ("fakeram_256x64", "fakeregfile_128x64", "fakeram7_64x256")]
     blocks_root = os.path.dirname(os.path.normpath(options.build))
-    lefs += glob.glob(os.path.join(blocks_root, "mod_slice", "abstract", "mod_slice.lef")) if options.level == "mod_engine" else []
+    lefs += glob.glob(os.path.join(blocks_root, "mod_slice", "views", "mod_slice.lef")) if options.level == "mod_engine" else []
     settings_file = os.path.join("flow", f"{options.level}.tcl")
     def_file = options.def_file or os.path.join(options.build, "place.def")
     print(f"checking {def_file} against {settings_file}")

@@ -24,6 +24,7 @@ check() {
 signoff_check() {
     local log="$1"
     shift
+    rm -rf "${@: -1}"
     signoff run "$@" > "$log" 2>&1
     tail -n 30 "$log"
     grep -qE "^SIGNOFF (PASS|PARTIAL|OPEN)" "$log"
@@ -39,9 +40,9 @@ check scan_shift_slice make scan-sim-slice
 check reset_simulation make reset-sim
 check own_checks_bad_cases make verify-cases
 check early_slice signoff_check "$out/early_slice.txt" signoff/mod_slice.toml --early build/mod_slice/place.def --out "$out/early-slice"
-check flow_top make place-top
-check early_top signoff_check "$out/early_top.txt" signoff/mod_engine.toml --early build/mod_engine/place.def --out "$out/early-top"
-check vt_share make vt-share
+check vt_share_slice make vt-share-slice
+check flow_top_synthesis make synth-top
+check early_top signoff_check "$out/early_top.txt" signoff/mod_engine.toml --early build/mod_engine/synth.v --out "$out/early-top"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

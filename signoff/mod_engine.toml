@@ -3,7 +3,7 @@ include = "signoff/mod_engine.limits.toml"
 design = "design.json"
 
 [vars]
-slice_views = "build/mod_slice/abstract"
+slice_views = "build/mod_slice/views"
 
 [files]
 synth = "build/mod_engine/synth.v"
@@ -162,7 +162,7 @@ reason = "header byte 47 bit 6 and byte 48 bits 5 to 2 are 0 by the header layou
 # 16 um pad (at the pad centre and 6 um either side). The mesh's M9 straps are 1.6 um wide on a 20 um
 # pitch per rail, VSS centred at x = 6.08 + 20k um and VDD at x = 9.68 + 20k um.
 # VDD bumps stand at x = 10 + 40i, y = 20 + 40j and VSS bumps at x = 30 + 40i, y = 40 + 40j, a
-# checkerboard over the 200 x 400 um die, so each pad lies over one strap of its own rail.
+# checkerboard over the 223.29 x 446.58 um die, leaving out the pads that would cross the die edge.
 [power]
 sources.VDD = [
     ["M9", 9.68, 14.0], ["M9", 9.68, 20.0], ["M9", 9.68, 26.0],
@@ -170,51 +170,67 @@ sources.VDD = [
     ["M9", 89.68, 14.0], ["M9", 89.68, 20.0], ["M9", 89.68, 26.0],
     ["M9", 129.68, 14.0], ["M9", 129.68, 20.0], ["M9", 129.68, 26.0],
     ["M9", 169.68, 14.0], ["M9", 169.68, 20.0], ["M9", 169.68, 26.0],
+    ["M9", 209.68, 14.0], ["M9", 209.68, 20.0], ["M9", 209.68, 26.0],
     ["M9", 9.68, 54.0], ["M9", 9.68, 60.0], ["M9", 9.68, 66.0],
     ["M9", 49.68, 54.0], ["M9", 49.68, 60.0], ["M9", 49.68, 66.0],
     ["M9", 89.68, 54.0], ["M9", 89.68, 60.0], ["M9", 89.68, 66.0],
     ["M9", 129.68, 54.0], ["M9", 129.68, 60.0], ["M9", 129.68, 66.0],
     ["M9", 169.68, 54.0], ["M9", 169.68, 60.0], ["M9", 169.68, 66.0],
+    ["M9", 209.68, 54.0], ["M9", 209.68, 60.0], ["M9", 209.68, 66.0],
     ["M9", 9.68, 94.0], ["M9", 9.68, 100.0], ["M9", 9.68, 106.0],
     ["M9", 49.68, 94.0], ["M9", 49.68, 100.0], ["M9", 49.68, 106.0],
     ["M9", 89.68, 94.0], ["M9", 89.68, 100.0], ["M9", 89.68, 106.0],
     ["M9", 129.68, 94.0], ["M9", 129.68, 100.0], ["M9", 129.68, 106.0],
     ["M9", 169.68, 94.0], ["M9", 169.68, 100.0], ["M9", 169.68, 106.0],
+    ["M9", 209.68, 94.0], ["M9", 209.68, 100.0], ["M9", 209.68, 106.0],
     ["M9", 9.68, 134.0], ["M9", 9.68, 140.0], ["M9", 9.68, 146.0],
     ["M9", 49.68, 134.0], ["M9", 49.68, 140.0], ["M9", 49.68, 146.0],
     ["M9", 89.68, 134.0], ["M9", 89.68, 140.0], ["M9", 89.68, 146.0],
     ["M9", 129.68, 134.0], ["M9", 129.68, 140.0], ["M9", 129.68, 146.0],
     ["M9", 169.68, 134.0], ["M9", 169.68, 140.0], ["M9", 169.68, 146.0],
+    ["M9", 209.68, 134.0], ["M9", 209.68, 140.0], ["M9", 209.68, 146.0],
     ["M9", 9.68, 174.0], ["M9", 9.68, 180.0], ["M9", 9.68, 186.0],
     ["M9", 49.68, 174.0], ["M9", 49.68, 180.0], ["M9", 49.68, 186.0],
     ["M9", 89.68, 174.0], ["M9", 89.68, 180.0], ["M9", 89.68, 186.0],
     ["M9", 129.68, 174.0], ["M9", 129.68, 180.0], ["M9", 129.68, 186.0],
     ["M9", 169.68, 174.0], ["M9", 169.68, 180.0], ["M9", 169.68, 186.0],
+    ["M9", 209.68, 174.0], ["M9", 209.68, 180.0], ["M9", 209.68, 186.0],
     ["M9", 9.68, 214.0], ["M9", 9.68, 220.0], ["M9", 9.68, 226.0],
     ["M9", 49.68, 214.0], ["M9", 49.68, 220.0], ["M9", 49.68, 226.0],
     ["M9", 89.68, 214.0], ["M9", 89.68, 220.0], ["M9", 89.68, 226.0],
     ["M9", 129.68, 214.0], ["M9", 129.68, 220.0], ["M9", 129.68, 226.0],
     ["M9", 169.68, 214.0], ["M9", 169.68, 220.0], ["M9", 169.68, 226.0],
+    ["M9", 209.68, 214.0], ["M9", 209.68, 220.0], ["M9", 209.68, 226.0],
     ["M9", 9.68, 254.0], ["M9", 9.68, 260.0], ["M9", 9.68, 266.0],
     ["M9", 49.68, 254.0], ["M9", 49.68, 260.0], ["M9", 49.68, 266.0],
     ["M9", 89.68, 254.0], ["M9", 89.68, 260.0], ["M9", 89.68, 266.0],
     ["M9", 129.68, 254.0], ["M9", 129.68, 260.0], ["M9", 129.68, 266.0],
     ["M9", 169.68, 254.0], ["M9", 169.68, 260.0], ["M9", 169.68, 266.0],
+    ["M9", 209.68, 254.0], ["M9", 209.68, 260.0], ["M9", 209.68, 266.0],
     ["M9", 9.68, 294.0], ["M9", 9.68, 300.0], ["M9", 9.68, 306.0],
     ["M9", 49.68, 294.0], ["M9", 49.68, 300.0], ["M9", 49.68, 306.0],
     ["M9", 89.68, 294.0], ["M9", 89.68, 300.0], ["M9", 89.68, 306.0],
     ["M9", 129.68, 294.0], ["M9", 129.68, 300.0], ["M9", 129.68, 306.0],
     ["M9", 169.68, 294.0], ["M9", 169.68, 300.0], ["M9", 169.68, 306.0],
+    ["M9", 209.68, 294.0], ["M9", 209.68, 300.0], ["M9", 209.68, 306.0],
     ["M9", 9.68, 334.0], ["M9", 9.68, 340.0], ["M9", 9.68, 346.0],
     ["M9", 49.68, 334.0], ["M9", 49.68, 340.0], ["M9", 49.68, 346.0],
     ["M9", 89.68, 334.0], ["M9", 89.68, 340.0], ["M9", 89.68, 346.0],
     ["M9", 129.68, 334.0], ["M9", 129.68, 340.0], ["M9", 129.68, 346.0],
     ["M9", 169.68, 334.0], ["M9", 169.68, 340.0], ["M9", 169.68, 346.0],
+    ["M9", 209.68, 334.0], ["M9", 209.68, 340.0], ["M9", 209.68, 346.0],
     ["M9", 9.68, 374.0], ["M9", 9.68, 380.0], ["M9", 9.68, 386.0],
     ["M9", 49.68, 374.0], ["M9", 49.68, 380.0], ["M9", 49.68, 386.0],
     ["M9", 89.68, 374.0], ["M9", 89.68, 380.0], ["M9", 89.68, 386.0],
     ["M9", 129.68, 374.0], ["M9", 129.68, 380.0], ["M9", 129.68, 386.0],
     ["M9", 169.68, 374.0], ["M9", 169.68, 380.0], ["M9", 169.68, 386.0],
+    ["M9", 209.68, 374.0], ["M9", 209.68, 380.0], ["M9", 209.68, 386.0],
+    ["M9", 9.68, 414.0], ["M9", 9.68, 420.0], ["M9", 9.68, 426.0],
+    ["M9", 49.68, 414.0], ["M9", 49.68, 420.0], ["M9", 49.68, 426.0],
+    ["M9", 89.68, 414.0], ["M9", 89.68, 420.0], ["M9", 89.68, 426.0],
+    ["M9", 129.68, 414.0], ["M9", 129.68, 420.0], ["M9", 129.68, 426.0],
+    ["M9", 169.68, 414.0], ["M9", 169.68, 420.0], ["M9", 169.68, 426.0],
+    ["M9", 209.68, 414.0], ["M9", 209.68, 420.0], ["M9", 209.68, 426.0],
 ]
 sources.VSS = [
     ["M9", 26.08, 34.0], ["M9", 26.08, 40.0], ["M9", 26.08, 46.0],
@@ -262,4 +278,9 @@ sources.VSS = [
     ["M9", 106.08, 354.0], ["M9", 106.08, 360.0], ["M9", 106.08, 366.0],
     ["M9", 146.08, 354.0], ["M9", 146.08, 360.0], ["M9", 146.08, 366.0],
     ["M9", 186.08, 354.0], ["M9", 186.08, 360.0], ["M9", 186.08, 366.0],
+    ["M9", 26.08, 394.0], ["M9", 26.08, 400.0], ["M9", 26.08, 406.0],
+    ["M9", 66.08, 394.0], ["M9", 66.08, 400.0], ["M9", 66.08, 406.0],
+    ["M9", 106.08, 394.0], ["M9", 106.08, 400.0], ["M9", 106.08, 406.0],
+    ["M9", 146.08, 394.0], ["M9", 146.08, 400.0], ["M9", 146.08, 406.0],
+    ["M9", 186.08, 394.0], ["M9", 186.08, 400.0], ["M9", 186.08, 406.0],
 ]

@@ -26,6 +26,11 @@ model = ["macros/fakeregfile_128x64.v"]
 name = "fakeram_256x64"
 model = ["macros/fakeram_256x64.v"]
 
+# The top's template macro, which the bench of the slice simulates around it
+[[macro]]
+name = "fakeram7_64x256"
+model = ["macros/fakeram7_64x256.v"]
+
 # Slice budgets, derived at 1.000 ns from the top's
 [[timing.port]]
 name = ["adm_valid", "adm_verdict", "deq_valid", "deq_record", "deq_time"]
