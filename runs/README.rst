@@ -65,3 +65,25 @@ of each run is in this folder under the run's name.
      - not routed
      - 36,895 synthesized
      - 99,233 die
+   * - r03
+     - 76cbacd
+     - mod_slice
+     - routed, GDS
+     - +45.0 / +86.6
+     - 0
+     - +25.2 SS, +8.1 FF
+     - 0
+     - 0
+     - 45,066 placed
+     - 15,590 die
+   * - r03
+     - 76cbacd
+     - mod_engine
+     - routed, GDS
+     - +21.4 / +63.0
+     - 0
+     - +32.8 SS, +10.8 FF
+     - 0
+     - 0
+     - see sign-off
+     - 99,717 die
