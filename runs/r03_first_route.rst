@@ -59,9 +59,17 @@ Every path class that an ECO cannot restructure keeps at least 19.3 ps at
 1.000 ns, which is 60.9 ps at 960 MHz, above the 55 ps that the clock raise
 needs. The registers at the ports of both levels meet within 12 ps.
 
-The slice's sign-off timing run missed hold in ``shift`` by 37 ps, from
+The slice's first sign-off timing run missed hold in ``shift`` by 37 ps, from
 ``scan_in[5]`` straight into the scan input of a port register, because the
-flow repaired hold in ``func`` only.
+flow repaired hold in ``func`` only. After the flow also repaired hold in
+``shift``, sign-off's slack, clocks, electrical, placement and routing checks
+passed on the slice:
+
+::
+
+    setup_slack_func_SS_ns   0.058653    hold_slack_func_FF_ns   0.010888
+    setup_slack_shift_SS_ns  0.98757     hold_slack_shift_FF_ns  0.010888
+    clock_skew_ns 0.0183   port_skew_ns 0.0073   clock_slew_ps 27.6   router_violations 0
 
 Not run in this pass: DRC and LVS decks, power and IR drop, gate-level
 simulation, equivalence of the routed netlists in sign-off.
