@@ -29,8 +29,8 @@ raise from the start.
 The top's worst paths run from the template word registers to the template
 sum of the checksum (d2_template to d3_template_sum). The template macros
 stand at the north-east corner while the sum logic was placed in the north
-band, and one buffer drives 28 fF of wire for 122 ps. The top meets the issue's
-placement bar at 960 MHz (-21.8 ps against -52 ps) but not 1.000 ns, so the
+band, and one buffer drives 28 fF of wire for 122 ps. The top is within 5% of
+the period at 960 MHz (-21.8 ps against -52 ps) but not at 1.000 ns, so the
 header builder's registers are placed beside the template macros in the next
 run.
 
