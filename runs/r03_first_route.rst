@@ -73,3 +73,17 @@ passed on the slice:
 
 Not run in this pass: DRC and LVS decks, power and IR drop, gate-level
 simulation, equivalence of the routed netlists in sign-off.
+
+The top's sign-off timing run on the same layout passed slack, electrical,
+placement and routing (setup +67.6 ps and hold +10.2 ps over both modes and
+three corners, 52,348 placed cells, 75.6% utilization, no router
+violation). Its clock check did not finish: the clock audit walks every data
+pin, and at the default patience it was stopped after 60 minutes
+
+::
+
+    clocks open   run | openroad had not finished after 60 minutes (patience = 3
+                  triples every time-out); see timing/func/SS/audit.log
+
+The top's configuration now sets a patience of 8, and the check is to be run
+again.

@@ -2,6 +2,9 @@
 include = "signoff/mod_engine.limits.toml"
 design = "design.json"
 
+# The clock audit walks every data pin of 52,000 cells and ran past 60 minutes at the default
+patience = 8
+
 [vars]
 slice_views = "build/mod_slice/views"
 
