@@ -87,3 +87,14 @@ of each run is in this folder under the run's name.
      - 0
      - see sign-off
      - 99,717 die
+   * - r04
+     - 76cbacd
+     - mod_slice
+     - whole sign-off run
+     - +58.7 at 1.0416
+     - 0
+     - +10.9
+     - 0
+     - clean
+     - 45,066 placed
+     - 15,590 die
