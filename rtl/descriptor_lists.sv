@@ -203,7 +203,14 @@ module descriptor_lists (
         end
     end
 
-    tail_and_pair_apart: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    // Judge the assertion only once a reset has acted, because the flops start at arbitrary values
+    logic reset_seen = 1'b0;
+
+    always_ff @(posedge clk)
+        if (!rst_n)
+            reset_seen <= 1'b1;
+
+    tail_and_pair_apart: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
         !(tail_link_write && (&append_valid) && queue_tail[7] == append_slot[0][7]));
 
     // write the links

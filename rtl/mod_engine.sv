@@ -239,11 +239,18 @@ module mod_engine (
     logic [3:0][127:0] drain_desc;
     logic [3:0]        drain_ready;
 
+    // Take the reserved descriptor bits as 0, because the slices drive them from tie cells that carry no timing
+    logic [3:0][127:0] link_in_desc;
+
+    always_comb
+        for (int slice = 0; slice < 4; slice++)
+            link_in_desc[slice] = {6'b0, slice_mq_desc[slice][121:0]};
+
     mq_link_stage #(.WIDTH(128)) u_link0_first (
         .clk       (clk_core),
         .rst_n     (core_rst_n),
         .in_valid  (slice_mq_valid[0]),
-        .in_data   (slice_mq_desc[0]),
+        .in_data   (link_in_desc[0]),
         .in_ready  (slice_mq_ready[0]),
         .out_valid (link_valid[0]),
         .out_data  (link_desc[0]),
@@ -265,7 +272,7 @@ module mod_engine (
         .clk       (clk_core),
         .rst_n     (core_rst_n),
         .in_valid  (slice_mq_valid[1]),
-        .in_data   (slice_mq_desc[1]),
+        .in_data   (link_in_desc[1]),
         .in_ready  (slice_mq_ready[1]),
         .out_valid (link_valid[1]),
         .out_data  (link_desc[1]),
@@ -287,7 +294,7 @@ module mod_engine (
         .clk       (clk_core),
         .rst_n     (core_rst_n),
         .in_valid  (slice_mq_valid[2]),
-        .in_data   (slice_mq_desc[2]),
+        .in_data   (link_in_desc[2]),
         .in_ready  (slice_mq_ready[2]),
         .out_valid (link_valid[2]),
         .out_data  (link_desc[2]),
@@ -309,7 +316,7 @@ module mod_engine (
         .clk       (clk_core),
         .rst_n     (core_rst_n),
         .in_valid  (slice_mq_valid[3]),
-        .in_data   (slice_mq_desc[3]),
+        .in_data   (link_in_desc[3]),
         .in_ready  (slice_mq_ready[3]),
         .out_valid (link_valid[3]),
         .out_data  (link_desc[3]),
