@@ -1,6 +1,6 @@
 # Tool commands
 
-THREADS ?= 4
+THREADS ?= 8
 
 SYNTH = gatesyn tools/synth.tcl
 PNR = laypnr -no_splash -threads $(THREADS) -exit
