@@ -25,7 +25,7 @@ BLOCKS_mod_engine := mod_slice
 # $(1) level, $(2) stage, $(3) input files, $(4) output file, $(5) command
 define stage
 	@mkdir -p $(BUILD_ROOT)/$(1)
-	@sum=$$( { echo '$(3) $(TOOL_VERSIONS) $(CORE_PERIOD_PS)'; cat $(3); } | md5sum | cut -c1-32 ); \
+	@sum=$$( { echo '$(3) $(TOOL_VERSIONS) $(CORE_PERIOD_PS) $(THREADS)'; cat $(3); } | md5sum | cut -c1-32 ); \
 	stamp=$(BUILD_ROOT)/$(1)/$(2).stamp; \
 	if [ -f $(4) ] && [ "$$(cat $$stamp 2>/dev/null)" = "$$sum" ]; then \
 	    echo "$(1) $(2): up to date"; \
