@@ -33,7 +33,9 @@ set pin_ports(east) {egr_valid egr_data egr_ready egr_crd_valid egr_crd_pipe egr
 set egress_share 0.5
 
 # Power grid
+# M5 runs at half the M6 pitch, so that two straps of each rail cross every counter macro's M4 supply pins
 set strap_pitch 5.4
+set m5_strap_pitch 2.7
 set m7_pitch 10.8
 set mesh_pitch 20.0
 set mesh_width 1.6
@@ -46,6 +48,10 @@ set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_max_skew 20
 set setup_margin 15
 set hold_margin 10
+
+# Hold is repaired to 0 ps on estimated wires and to the full margin on extracted ones, because the
+# estimates clock the slices tens of ps early and padding against them costs setup at the grant outputs
+set early_hold_margin 0
 set block_clock_buffer BUFx4_ASAP7_75t_L
 set block_clock_step 15
 

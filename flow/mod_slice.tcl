@@ -24,7 +24,9 @@ set pin_ports(north) {ring_in_valid ring_in_data}
 set pin_ports(south) {ring_out_valid ring_out_data}
 
 # Power grid
+# M5 straps run at half the M6 pitch, so that two of each rail cross every descriptor macro's M4 supply pins
 set strap_pitch 5.4
+set m5_strap_pitch 2.7
 
 # Clock tree and timing repair
 # A path that meets 1.000 ns with the setup margin keeps the 55 ps that the base needs at 960 MHz.
@@ -33,6 +35,9 @@ set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_max_skew 20
 set setup_margin 15
 set hold_margin 10
+
+# Hold is repaired to 0 ps on estimated wires and to the full margin on extracted ones, as at the top
+set early_hold_margin 0
 
 # Routing
 set min_routing_layer M2

@@ -15,7 +15,7 @@ if {$design eq "mod_slice"} {
     define_pdn_grid -name core -voltage_domains CORE -pins {M5 M6}
     add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
     add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-    add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
+    add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_strap_pitch -offset 0.3
     add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
     add_pdn_connect -grid core -layers {M1 M2}
     add_pdn_connect -grid core -layers {M2 M5}
@@ -32,7 +32,7 @@ if {$design eq "mod_slice"} {
     define_pdn_grid -name core -voltage_domains CORE -pins {M9}
     add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
     add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-    add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
+    add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_strap_pitch -offset 0.3
     add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
     add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch $m7_pitch -offset 1.0
     add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing 2.0 -pitch $mesh_pitch -offset [expr {$mesh_pitch / 4.0}]
@@ -52,12 +52,23 @@ if {$design eq "mod_slice"} {
     }
     set core_width [expr {[$core dx] / double($dbu)}]
     set core_height [expr {[$core dy] / double($dbu)}]
+    # Take every pair that fits inside the core, so that the band above the last M8 line of the mesh gets one too
     set first_x [expr {(floor($macro_west / $mesh_pitch) + 0.75) * $mesh_pitch}]
     set first_y [expr {(floor($macro_south / $mesh_pitch) + 0.75) * $mesh_pitch}]
+    set pair [expr {2 * $dense_mesh_width + 2.0}]
     add_pdn_stripe -grid core -layer M8 -width $dense_mesh_width -spacing 2.0 -pitch $mesh_pitch -offset $first_y \
-        -number_of_straps [expr {int(($core_height - $first_y) / $mesh_pitch)}]
+        -number_of_straps [expr {int(ceil(($core_height - $first_y - $pair) / $mesh_pitch))}]
     add_pdn_stripe -grid core -layer M9 -width $dense_mesh_width -spacing 2.0 -pitch $mesh_pitch -offset $first_x \
-        -number_of_straps [expr {int(($core_width - $first_x) / $mesh_pitch)}]
+        -number_of_straps [expr {int(ceil(($core_width - $first_x - $pair) / $mesh_pitch))}]
+
+    # Put M6 and M7 straps halfway between the regular ones over the north-east macros. A counter macro
+    # draws a sixth of the top's power through 8 x 34 um, and the vias from M5 up to M7 there set its drop.
+    set band_y [expr {(floor(($macro_south - 0.513) / $strap_pitch - 0.5) + 0.5) * $strap_pitch + 0.513}]
+    set band_x [expr {(floor(($macro_west - 1.0) / $m7_pitch - 0.5) + 0.5) * $m7_pitch + 1.0}]
+    add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset $band_y \
+        -number_of_straps [expr {int(($core_height - $band_y - 0.672) / $strap_pitch) + 1}]
+    add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch $m7_pitch -offset $band_x \
+        -number_of_straps [expr {int(($core_width - $band_x - 1.28) / $m7_pitch) + 1}]
 
     # Connect the layers; the wider via pitch keeps the cut spacing rules above M6
     add_pdn_connect -grid core -layers {M1 M2}
