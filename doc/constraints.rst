@@ -373,8 +373,9 @@ Supply feed points at the top
 Sign-off feeds the top's rails at ``power.sources`` in its configuration.
 Each rail has a bump every 40 um, modelled as three points along the M9
 strap of that rail under the 16 um pad, at the pad centre and 6 um either
-side. The points are computed for a 200 by 400 um die with the mesh that the
-flow builds.
+side. The points are computed for the 223.29 by 446.58 um die with the mesh
+that the flow builds. The last VSS row stands at y = 438 um rather than 440 um,
+so that its pads stay inside the die.
 
 .. list-table::
    :header-rows: 1
@@ -385,11 +386,11 @@ flow builds.
      - M9 strap under each pad
    * - VDD
      - x = 10 + 40i, y = 20 + 40j
-     - 50
+     - 66
      - x = bump - 0.32 um
    * - VSS
-     - x = 30 + 40i, y = 40 + 40j
-     - 45
+     - x = 30 + 40i, y = 40 + 40j (last row 438)
+     - 55
      - x = bump - 3.92 um
 
 The mesh's M9 straps are 1.6 um wide on a 20 um pitch per rail. A 5 um

@@ -42,6 +42,7 @@ name = "mod_slice"
 lef = "$slice_views/mod_slice.lef"
 gds = "build/mod_slice/final.gds"
 lib = { slow = "$slice_views/mod_slice_SS.lib", typical = "$slice_views/mod_slice_TT.lib", fast = "$slice_views/mod_slice_FF.lib" }
+report = "build/mod_slice/signoff-full/report.json"
 
 # Functional ports keep their budgets in shift, where they reach only unselected scan flop data pins
 [[timing.port]]
@@ -149,23 +150,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow after synthesis, in the top and in every slice"
 
-# Egress bits that the specification holds at 0
-[[allow]]
-what = "constant_output"
-names = ["egr_data[122]", "egr_data[123]", "egr_data[124]", "egr_data[125]", "egr_data[126]", "egr_data[127]"]
-reason = "the descriptor's reserved bits 127 to 122 are always 0"
-
-[[allow]]
-what = "constant_output"
-names = ["egr_data[262]", "egr_data[250]", "egr_data[251]", "egr_data[252]", "egr_data[253]"]
-reason = "header byte 47 bit 6 and byte 48 bits 5 to 2 are 0 by the header layout"
-
 # Supply feed points
 # Each rail has a bump every 40 um, modelled as three points along the M9 strap of that rail under the
 # 16 um pad (at the pad centre and 6 um either side). The mesh's M9 straps are 1.6 um wide on a 20 um
 # pitch per rail, VSS centred at x = 6.08 + 20k um and VDD at x = 9.68 + 20k um.
 # VDD bumps stand at x = 10 + 40i, y = 20 + 40j and VSS bumps at x = 30 + 40i, y = 40 + 40j, a
-# checkerboard over the 223.29 x 446.58 um die, leaving out the pads that would cross the die edge.
+# checkerboard over the 223.29 x 446.58 um die. The last VSS row stands at y = 438 rather than 440, so that
+# its pads stay inside the die.
 [power]
 sources.VDD = [
     ["M9", 9.68, 14.0], ["M9", 9.68, 20.0], ["M9", 9.68, 26.0],
@@ -286,4 +277,9 @@ sources.VSS = [
     ["M9", 106.08, 394.0], ["M9", 106.08, 400.0], ["M9", 106.08, 406.0],
     ["M9", 146.08, 394.0], ["M9", 146.08, 400.0], ["M9", 146.08, 406.0],
     ["M9", 186.08, 394.0], ["M9", 186.08, 400.0], ["M9", 186.08, 406.0],
+    ["M9", 26.08, 432.0], ["M9", 26.08, 438.0], ["M9", 26.08, 444.0],
+    ["M9", 66.08, 432.0], ["M9", 66.08, 438.0], ["M9", 66.08, 444.0],
+    ["M9", 106.08, 432.0], ["M9", 106.08, 438.0], ["M9", 106.08, 444.0],
+    ["M9", 146.08, 432.0], ["M9", 146.08, 438.0], ["M9", 146.08, 444.0],
+    ["M9", 186.08, 432.0], ["M9", 186.08, 438.0], ["M9", 186.08, 444.0],
 ]

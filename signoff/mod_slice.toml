@@ -2,6 +2,9 @@
 include = "signoff/mod_slice.limits.toml"
 design = "designs/mod_slice.json"
 
+# The clock audit of 45,000 cells took 48 minutes against the default limit of 60
+patience = 4
+
 [files]
 synth = "build/mod_slice/synth.v"
 def = "build/mod_slice/final.def"
