@@ -253,8 +253,8 @@ verify-cases: equiv-bad-case scan-sim-bad-case reset-sim-bad-case vt-share-bad-c
     reset-sim-slice reset-sim-bad-case vt-share vt-share-bad-case verify verify-cases
 
 # Flat timing of the whole engine from each level's sign-off netlist and parasitics
-FLAT_SLICE_RUN ?= $(BUILD_ROOT)/$(slice)/signoff-timing
-FLAT_TOP_RUN ?= $(BUILD_ROOT)/$(top)/signoff-timing
+FLAT_SLICE_RUN ?= $(BUILD_ROOT)/$(slice)/signoff-full
+FLAT_TOP_RUN ?= $(BUILD_ROOT)/$(top)/signoff-full
 
 flat-timing:
 	@mkdir -p $(BUILD_ROOT)/flat
@@ -265,3 +265,18 @@ flat-timing:
 	done
 
 .PHONY: flat-timing
+
+# Sign-off of both levels, slice first because the top's run reads the slice's verdict, then the own checks.
+# A failing level or check does not stop the rest; the target fails at the end.
+SIGNOFF_CORES ?= 8
+SIGNOFF_ARGS ?=
+
+signoff: layout
+	@status=0; \
+	for level in $(slice) $(top); do \
+	    signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) --out $(BUILD_ROOT)/$$level/signoff-full $(SIGNOFF_ARGS) || status=1; \
+	done; \
+	$(MAKE) -k flat-timing verify check || status=1; \
+	echo "signoff: done, status $$status"; exit $$status
+
+.PHONY: signoff
