@@ -60,6 +60,10 @@ for cell in output.each_cell():
             print(f"ERROR cell {cell.name} has no layout")
             errors += 1
 
-output.write(f"{build}/final.gds")
+# Write without time stamps, so that a rebuild of the same layout gives the same file
+save = pya.SaveLayoutOptions()
+save.format = "GDS2"
+save.gds2_write_timestamps = False
+output.write(f"{build}/final.gds", save)
 print(f"wrote {build}/final.gds with {output.cells()} cells, {errors} errors")
 sys.exit(1 if errors else 0)
