@@ -276,7 +276,7 @@ signoff: layout
 	for level in $(slice) $(top); do \
 	    signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) --out $(BUILD_ROOT)/$$level/signoff-full $(SIGNOFF_ARGS) || status=1; \
 	done; \
-	$(MAKE) -k flat-timing verify check || status=1; \
+	$(MAKE) -k flat-timing verify check NETLIST_STAGE=final || status=1; \
 	echo "signoff: done, status $$status"; exit $$status
 
 .PHONY: signoff
