@@ -246,11 +246,23 @@ vt-share-bad-case:
 	if [ $$status -eq 1 ]; then echo "the Vt check fails on the SLVT-heavy case, as expected"; \
 	else echo "the Vt check ended with $$status on the SLVT-heavy case, where 1 (over the cap) was expected"; exit 1; fi
 
+# Static drop at the top's own cells, from the top's sign-off solution with the slices left out
+IR_RUN ?= $(BUILD_ROOT)/$(top)/signoff-full
+ir_cells = python3 scripts/ir_cells.py --power $(1) --ground $(2) --volts 0.7 --share 1.6 --exclude 'u_slice*'
+
+ir-top-cells:
+	$(call ir_cells,$(IR_RUN)/ir/VDD.voltage.csv,$(IR_RUN)/ir/VSS.voltage.csv)
+
+ir-cells-bad-case:
+	@status=0; $(call ir_cells,tests/cases/ir_over_share_VDD.csv,tests/cases/ir_over_share_VSS.csv) || status=$$?; \
+	if [ $$status -eq 1 ]; then echo "the drop check fails on the solution over the share, as expected"; \
+	else echo "the drop check ended with $$status on the solution over the share, where 1 was expected"; exit 1; fi
+
 verify: equiv-slice scan-sim-slice scan-sim-top reset-sim vt-share
-verify-cases: equiv-bad-case scan-sim-bad-case reset-sim-bad-case vt-share-bad-case
+verify-cases: equiv-bad-case scan-sim-bad-case reset-sim-bad-case vt-share-bad-case ir-cells-bad-case
 
 .PHONY: equiv-slice equiv-bad-case scan-sim-slice scan-sim-top scan-sim-bad-case reset-sim reset-sim-rtl \
-    reset-sim-slice reset-sim-bad-case vt-share vt-share-bad-case verify verify-cases
+    reset-sim-slice reset-sim-bad-case vt-share vt-share-bad-case ir-top-cells ir-cells-bad-case verify verify-cases
 
 # Flat timing of the whole engine from each level's sign-off netlist and parasitics
 FLAT_SLICE_RUN ?= $(BUILD_ROOT)/$(slice)/signoff-full
@@ -276,7 +288,7 @@ signoff: layout
 	for level in $(slice) $(top); do \
 	    signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) --out $(BUILD_ROOT)/$$level/signoff-full $(SIGNOFF_ARGS) || status=1; \
 	done; \
-	$(MAKE) -k flat-timing verify check NETLIST_STAGE=final || status=1; \
+	$(MAKE) -k flat-timing verify ir-top-cells check NETLIST_STAGE=final || status=1; \
 	echo "signoff: done, status $$status"; exit $$status
 
 .PHONY: signoff
