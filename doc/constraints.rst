@@ -412,6 +412,6 @@ the check ``exceptions`` fails, so give it a design whose chains are
 stitched.
 
 The early check passes at both levels on the placed designs of the current
-RTL, with the slice's views in place at the top. The crossing schemes, the
-constant outputs listed for the structure check and a whole timing run on a
-routed layout have not been run yet.
+RTL, with the slice's views in place at the top. The whole sign-off runs of
+both routed levels (runs r05 and r06) passed every timing, clock, crossing
+and constraint check on these files.

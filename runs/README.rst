@@ -5,7 +5,13 @@ Each row is one flow run that decided something. Timing is at SS with the
 team's constraints (setup WNS and TNS in ps, at the flow's 1.000 ns period and
 at the base 1.0416 ns); hold, overflow and DRC count appear once the clock tree
 and routing exist. Cells are standard cells placed, macros aside. The record
-of each run is in this folder under the run's name.
+of each run is in this folder under the run's name. From run r05 on, the
+WNS at 1.0416 ns and the hold WNS are sign-off's, and the WNS at 1.000 ns is
+the flow's last report.
+
+``signoff.csv`` holds the figures of the last whole sign-off run of each
+level. The sign-off command writes it with ``--record``; it is not edited by
+hand.
 
 .. list-table::
    :header-rows: 1
@@ -98,3 +104,25 @@ of each run is in this folder under the run's name.
      - clean
      - 45,066 placed
      - 15,590 die
+   * - r05
+     - 2ac24ad flow, d9723a5 RTL
+     - mod_slice
+     - whole sign-off run, SIGNOFF PASS
+     - +46.6 / +88.1
+     - 0
+     - +10.4
+     - 0
+     - clean
+     - 43,843 placed
+     - 15,590 die
+   * - r06
+     - 2ac24ad flow, d9723a5 RTL
+     - mod_engine
+     - whole sign-off run
+     - +17.7 / +69.3
+     - 0
+     - +11.0
+     - 0
+     - clean
+     - 53,517 placed
+     - 99,717 die
