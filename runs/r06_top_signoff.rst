@@ -119,5 +119,13 @@ and r06::
     hold wns at FF 10.4 ps
     port registers: 1037 clock pins, arrival 478.8 to 490.4 ps, spread 11.6 ps
 
-A second whole run of the top, started once the slice's report stood, had not
-ended when this record was written.
+A second whole run of the top (``--record``), started once the slice's report
+stood, took 127 minutes with ``-j 9`` and gave::
+
+    SIGNOFF FAIL mod_engine (not signed off): 28 passed; failed: ir;
+    not applicable: frozen, antenna, rebuilt, faults, record
+
+Every figure of the first run came out the same, ir included (7.2111% and
+7.081%), and levels and power passed. The only miss is the one listed under
+'tool:' in the pending list, and the run's figures stand in
+``runs/signoff.csv``.

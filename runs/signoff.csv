@@ -12,6 +12,7 @@ mod_engine,exceptions,10
 mod_engine,hold_slack_ns,0.011035
 mod_engine,max_delays_ns,11
 mod_engine,period_ns,1.0416
+mod_engine,power_mw,273.331
 mod_engine,setup_slack_ns,0.069319
 mod_engine,synth_cells,36782
 mod_engine,timed_endpoints,51334
