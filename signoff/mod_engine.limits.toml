@@ -85,3 +85,9 @@ min = 1000
 [[goal]]
 figure = "bench_max_grant_latency_cycles"
 max = 4
+
+# Outline at RTL freeze: 223.29 x 446.58 um, the slice column with 10 um channels and the north band
+[[goal]]
+figure = "die_area_um2"
+min = 99500
+max = 99950

@@ -38,3 +38,9 @@ top_supply_layer = "M6"
 [power]
 macro_mw.fakeregfile_128x64 = 2.5
 macro_mw.fakeram_256x64 = 3.0
+
+# Outline at RTL freeze: 176.58 x 88.29 um, from 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 15500
+max = 15700
