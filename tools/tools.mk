@@ -3,6 +3,7 @@
 THREADS ?= 8
 
 SYNTH = gatesyn tools/synth.tcl
+SYNTH_UNITS = gatesyn tools/synth_units.tcl
 PNR = laypnr -no_splash -threads $(THREADS) -exit
 PNR_HOOKS = tools/hooks.tcl
 SIM = poppy sim
