@@ -264,6 +264,24 @@ verify-cases: equiv-bad-case scan-sim-bad-case reset-sim-bad-case vt-share-bad-c
 .PHONY: equiv-slice equiv-bad-case scan-sim-slice scan-sim-top scan-sim-bad-case reset-sim reset-sim-rtl \
     reset-sim-slice reset-sim-bad-case vt-share vt-share-bad-case ir-top-cells ir-cells-bad-case verify verify-cases
 
+# Cells and flops of each unit, from a second synthesis that keeps every module, after two bad netlists fail
+UNITS = $(BUILD_ROOT)/units
+unit_synth = $(call stage,units/$(1),synth,tools/synth_units.tcl tools/synth.tcl $(RTL_FILES_$(1)) $(SDC_$(1)) $(call block_stamps,$(1)),$(UNITS)/$(1)/synth.v,\
+    DESIGN=$(1) OUT_DIR=$(UNITS)/$(1) RTL_LIST=$(BUILD_ROOT)/$(1)/rtl.list SDC=$(SDC_$(1)) \
+    BLACKBOXES='$(BLOCKS_$(1))' BLOCK_LIBS='$(call block_libs,$(1))' $(SYNTH_UNITS))
+
+unit-sizes: synth-slice synth-top
+	$(call unit_synth,$(slice))
+	$(call unit_synth,$(top))
+	python3 scripts/unit_sizes.py --slice tests/cases/unit_sizes_truncated tests/cases/unit_sizes_truncated \
+	    --out $(UNITS)/truncated.rst --expect-fail "cannot parse"
+	python3 scripts/unit_sizes.py --slice tests/cases/unit_sizes_miscount tests/cases/unit_sizes_miscount \
+	    --out $(UNITS)/miscount.rst --expect-fail "add up to 9 of INVx1"
+	python3 scripts/unit_sizes.py --slice $(UNITS)/$(slice) $(BUILD_ROOT)/$(slice) \
+	    --top $(UNITS)/$(top) $(BUILD_ROOT)/$(top) --out doc/unit_sizes.rst
+
+.PHONY: unit-sizes
+
 # Flat timing of the whole engine from each level's sign-off netlist and parasitics
 FLAT_SLICE_RUN ?= $(BUILD_ROOT)/$(slice)/signoff-full
 FLAT_TOP_RUN ?= $(BUILD_ROOT)/$(top)/signoff-full
