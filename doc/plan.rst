@@ -646,6 +646,174 @@ once its macro access is done, so a read of the staging or counter registers
 that follows sees the result. Configuration registers are in the core domain
 and return to 0 at a core reset.
 
+Planned size
+------------
+
+The planned size of each level is what synthesis makes of it at
+``SAMPLED_CLASSES`` = 48. It replaces the first estimates of 22,000 cells per
+slice and 16,000 for the top's own logic. The flow lays out the flat netlist
+of each level. To show where the cells go, ``make unit-sizes`` synthesizes
+both levels a second time with every module kept in place with its own
+ports, and counts the flops, logic cells and cell area of each unit, a unit
+being one RTL module under its parent. Nothing is optimized across a module
+border in that run, so it has more cells than the flat one for almost the
+same area. Use the flat counts as the size of a level and the unit counts to
+compare units. The engine is four slices and the top's own logic, and its
+counts leave out the SRAM macros, which are listed apart.
+
+.. include:: unit_sizes.rst
+
+Layout adds buffers and the clock trees. The routed counts below are those of
+the last whole sign-off runs, r05 for the slice and r06 for the top, on the
+same RTL. The top grows far more than the slice, mostly by hold buffers
+(9,000 for its 10,721 flops) and by a buffer on each of its 3,246 port bits.
+
+.. list-table:: Routed size
+   :header-rows: 1
+
+   * - Figure
+     - Slice (run r05)
+     - Top own logic (run r06)
+     - Engine
+   * - standard cells, routed
+     - 43,843
+     - 53,517
+     - 228,889
+   * - against the flat synthesis
+     - +17.2%
+     - +45.5%
+     - +22.8%
+   * - hold buffers
+     - 3,872
+     - 9,000
+     - 24,488
+   * - timing and slew repair buffers
+     - 1,481
+     - 3,919
+     - 9,843
+   * - port buffers
+     - 881
+     - 3,246
+     - 6,770
+   * - clock tree buffers
+     - 200
+     - 571
+     - 1,371
+
+What the units hold
+~~~~~~~~~~~~~~~~~~~
+
+Each bit that a unit holds costs more than its flop. ASAP7 has no flop with an
+enable, so a register that keeps its value has a multiplexer in front of
+every bit. The one flop that synthesis may use (``DFFHQN``, because the
+others have no scan twin) has an inverted output, so in the flat netlists
+4,001 of the slice's 6,785 inverters and 5,680 of the top's 8,089 stand
+directly behind a flop. The tables give the flops of each large unit as the
+RTL defines them, and what its logic does.
+
+.. list-table:: Large units of the slice
+   :header-rows: 1
+
+   * - Unit
+     - Flops
+     - Logic
+   * - ``sampler_array``
+     - A 16-bit rate and a 16-bit countdown for each of the 48 classes (1,536).
+     - For each class, the countdown after up to four events in a cycle, the
+       lanes it selects and the load multiplexers. This part repeats for every
+       class and holds most of the logic. The rest is the 48-way readback of
+       ``SAMPLER_RATE``.
+   * - ``descriptor_lists``
+     - The link array of 256 slots of 8 bits (2,048), the output register and
+       its skid entry (2 x 122), ``ECC_LAST_RAW`` and ``ECC_LAST_SLOT`` (136),
+       queue head, tail and count and the slots of the write and read stages
+       (90).
+     - Mostly the link array: a queue write and a free-list write into each
+       half, and three reads (the queue head over 256 slots, each free-list
+       head over 128).
+   * - ``deflect_arbiter``
+     - The fields of the six candidates held for stage 3 (4 x 96 + 2 x 90 +
+       2 x 20 = 604), the two grant registers (2 x 119), the cells of each lane
+       and of each of the 15 lane pairs (6 x 9 + 15 x 10 = 204), and the credit,
+       pending return and adjustment, pointer and event flags (64).
+     - The next credit of all 22 outcomes (no grant, six single grants, 15
+       pairs) side by side, so that the picks only select one and the credit
+       loop closes in a cycle. The fit compares, the rotating scan and the
+       two 6-way selects of a 120-bit descriptor.
+   * - ``descriptor_builder`` and ``secded_encoder``
+     - The two encoded 128-bit bank words (256).
+     - Two encoders of 120 data bits, the mask of ``ECC_INJECT`` applied to
+       either word, and the steering to the banks.
+   * - ``slice_registers``
+     - Eight 32-bit event counters (256), the threshold staging register (64),
+       the read data (32), ``CONTROL``, ``ECC_INJECT`` and the handshake (25).
+     - The counter adders, the address decode and the read multiplexer.
+   * - ``mod_slice``
+     - The port registers of the verdicts, records, dequeue time and credit
+       return (620).
+     - The inverters behind the port registers and their reset gates.
+   * - ``latency_checker``
+     - Both records held for stage 2 (2 x 90), the scaled sojourns (2 x 21)
+       and control (5).
+     - Two 40-bit subtracts, two shifts by ``SCALE`` and the threshold
+       compares.
+   * - ``verdict_intake``
+     - The four verdicts held for stage 2 (4 x 96) and their valid bits.
+     - Mostly inverters behind the held verdicts.
+
+.. list-table:: Large units of the top
+   :header-rows: 1
+
+   * - Unit
+     - Flops
+     - Logic
+   * - ``session_table``
+     - ``SEQ`` (64 x 32), ``SNAP_LEN`` (64 x 16), ``SESSION_MAP`` (64 x 6) and
+       the one-hot row select decoded a cycle ahead (64).
+     - The load multiplexer of every table bit, the read of one row of 48 bits
+       over 64 rows, the four class lookups and the ring read of the map, and
+       the sequence increment.
+   * - ``header_builder``
+     - ``TEMPLATE_STAGE`` (512), the template in D2 and the held template of
+       a stalled D1 copy (384 each, the template bits that no written field
+       covers), the header in D3 (496), the descriptor in D1 to D3 (3 x 128)
+       and the session, pipe, sequence number, snap length, template sum and
+       valid bits (80).
+     - The load multiplexers of these registers, the copy length clip, the
+       two checksum sums and the staging read.
+   * - ``mq_link_stage`` (eight links, four drain buffers)
+     - Two 128-bit entries and three control flops in each (259).
+     - The output entry's choice of the skid entry, the input or itself, and
+       the skid load, for every bit.
+   * - ``egress_output``
+     - The 640-bit egress register and its 640-bit skid entry (1,280), and
+       control (4).
+     - The same choice as a link stage, for 640 bits.
+
+Cells that no function needs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two groups of flops at the top hold nothing that the engine uses. They are
+reasons for an RTL change in a later revision. The RTL of this one is frozen,
+so they stay in its layout.
+
+- The reserved descriptor bits [127:122] are 0, but the top carries them in
+  174 flops: both entries of the eight link stages (96) and of the four drain
+  buffers (48), the descriptor in D1 to D3 of the header builder (18), and
+  the egress register and its skid entry (12). Each of these flops also has
+  the gates that load it. Links, buffers and header stages of 122 bits, with
+  ``egr_data[127:122]`` tied to 0, would remove them.
+- ``SESSION_MAP`` holds 64 classes, but at ``SAMPLED_CLASSES`` = 48 no copy
+  carries a class above 47, so the 96 flops of classes 48 to 63, their load
+  multiplexers and a quarter of the inputs of each class lookup serve no copy.
+  A map bounded by ``SAMPLED_CLASSES``, as ``SAMPLER_RATE`` is, would remove
+  them.
+
+The slice holds no such flops in its flat netlist. Its ring node keeps the
+32-bit write data of a command in both clock domains, but the slice's
+registers read only bits 16 to 0, so flat synthesis removes the 30 unread
+flops. That is the one unit whose flops differ between the two runs.
+
 Floorplan
 ---------
 
@@ -654,7 +822,7 @@ sized at first synthesis so that cells and macros fill 52% of it, with a
 1.08 um margin to the die on every side. At 48 classes the slice synthesizes
 to about 7,785 um2 of cells and macros, so the core is 173.9 by 85.9 um and
 the die 176.0 by 88.0 um (run p02). That is larger than the plan's 152 by 76
-um, because the slice has 37,000 cells against an estimate of 22,000.
+um, because the slice has 37,000 cells against a first estimate of 22,000.
 
 Its west edge carries the admission, grant and dequeue pins on M4, its east
 edge ``mq_*``, ``crd_*``, the clocks, resets and scan pins, its north edge
@@ -711,9 +879,6 @@ register stands beside the slice's east edge.
    * - Item
      - Slice
      - Top own
-   * - cells (estimate)
-     - 22,000
-     - 16,000
    * - SRAM macros
      - 6
      - 4
