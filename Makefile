@@ -292,3 +292,4 @@ signoff: layout
 	echo "signoff: done, status $$status"; exit $$status
 
 .PHONY: signoff
+include flow/views.mk
