@@ -34,7 +34,8 @@ view_env = DESIGN=$(2) BUILD_DIR=$(call view_from,$(1),$(2)) SDC=$(SDC_$(2)) VIE
     VIEW_DB=$(call view_from,$(1),$(2))/final.odb VIEW_BLOCKS=$(VIEWS_ROOT)/$(1)/$(slice) CORE_PERIOD_PS=$(VIEW_PERIOD_$(1))
 view_check = python3 scripts/check_views.py --level $(2) --dir $(call view_dir,$(1),$(2)) --period $(VIEW_PERIOD_$(1)) \
     --report $(call view_signoff,$(1),$(2))/report.json \
-    $(if $(filter $(top),$(2)),--block $(VIEWS_ROOT)/$(1)/$(slice),--rebuilt $(BUILD_ROOT)/$(call view_logs,$(1),$(2))/rebuilt)
+    $(if $(filter $(top),$(2)),--block $(VIEWS_ROOT)/$(1)/$(slice),--rebuilt $(BUILD_ROOT)/$(call view_logs,$(1),$(2))/rebuilt) \
+    $(if $(filter raise,$(1)),--frozen $(VIEWS_ROOT)/base/$(2))
 
 # Timing models and abstract of a level, one session a corner
 # The slice's views are copied from those that the top was signed off against. The views written here from
@@ -54,7 +55,7 @@ views-$(1)-$(2)-inputs:
 	    [ -s $$$$file ] || { echo "views-$(1): $$$$file is missing or empty"; missing=1; }; \
 	done; \
 	if [ $$$$missing -ne 0 ]; then \
-	    echo "views-$(1): $(2) cannot be handed off without the files above (VIEW_FROM_$(1)_$(2) and VIEW_SIGNOFF_$(1)_$(2) name their folders)"; \
+	    echo "views-$(1): $(2) cannot be handed off without the files above (VIEW_FROM_$(1)_$(2), VIEW_SIGNOFF_$(1)_$(2)$(if $(filter $(slice),$(2)), and SLICE_VIEWS_$(1)) name their folders)"; \
 	    exit 1; \
 	fi
 	@mkdir -p $$(call view_dir,$(1),$(2)) $$(BUILD_ROOT)/$$(call view_logs,$(1),$(2))
@@ -87,9 +88,11 @@ views-$(1)-$(2)-sdc: views-$(1)-$(2)-inputs $(if $(filter $(top),$(2)),views-$(1
 	            $$(PNR) flow/views.tcl || exit 1; \
 	    done)
 
-views-$(1)-$(2): views-$(1)-$(2)-gds views-$(1)-$(2)-netlist views-$(1)-$(2)-spef views-$(1)-$(2)-timing views-$(1)-$(2)-sdc
+views-$(1)-$(2): views-$(1)-$(2)-gds views-$(1)-$(2)-netlist views-$(1)-$(2)-spef views-$(1)-$(2)-timing views-$(1)-$(2)-sdc \
+    $(if $(filter raise,$(1)),views-base-$(2))
 	$$(call stage,$$(call view_logs,$(1),$(2)),check,scripts/check_views.py \
-	    $$(addprefix $$(BUILD_ROOT)/$$(call view_logs,$(1),$(2))/,gds.stamp netlist.stamp spef.stamp timing.stamp sdc.stamp),\
+	    $$(addprefix $$(BUILD_ROOT)/$$(call view_logs,$(1),$(2))/,gds.stamp netlist.stamp spef.stamp timing.stamp sdc.stamp) \
+	    $(if $(filter raise,$(1)),$$(BUILD_ROOT)/$$(call view_logs,base,$(2))/timing.stamp),\
 	    $$(BUILD_ROOT)/$$(call view_logs,$(1),$(2))/check.log,$$(call view_check,$(1),$(2)))
 
 .PHONY: views-$(1)-$(2)-inputs views-$(1)-$(2)-gds views-$(1)-$(2)-netlist views-$(1)-$(2)-spef views-$(1)-$(2)-timing \

@@ -265,6 +265,7 @@ def main():
     parser.add_argument("--report", required=True, help="the level's sign-off report.json")
     parser.add_argument("--block", action="append", default=[], help="views folder of a block that the level holds")
     parser.add_argument("--rebuilt", help="folder with the level's LEF and Liberty written again from its layout")
+    parser.add_argument("--frozen", help="views folder of the revision whose outline, pins and grid this one keeps")
     parser.add_argument("--expect-fail", help="pass only if the check fails with a line that holds this text")
     options = parser.parse_args()
     level = options.level
@@ -377,6 +378,14 @@ def main():
                 continue
             same, detail = same_within_rounding(view(suffix), other)
             report(same, "views match the layout", f"{level}{suffix} against the one written from the layout, {detail}")
+    # Abstract of a revision made by ECO rounds against the base's
+    if options.frozen:
+        other = os.path.join(options.frozen, f"{level}.lef")
+        if os.path.isfile(other):
+            same, detail = same_within_rounding(view(".lef"), other)
+            report(same, "abstract frozen", f"{level}.lef against {other}, {detail}")
+        else:
+            report(False, "abstract frozen", f"{other} is missing")
     check_gds(view(".gds"), level, [os.path.basename(os.path.normpath(block)) for block in options.block])
     return finish(options)
 
