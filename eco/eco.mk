@@ -1,0 +1,113 @@
+# Timing ECO rounds of the 1.0 GHz revision
+
+# Base sign-off run whose parasitics the first round of each level reads
+ECO_BASE_RUN ?= signoff-full
+RAISE_BLOCKS = $(BUILD_ROOT)/raise-blocks
+raise_dir = $(BUILD_ROOT)/$(1)/raise
+
+# A level's rounds: the first starts from the base's layout and the parasitics of its sign-off run
+round_start = $(if $(2),$(call raise_dir,$(1))/round$(2)/final.odb,$(BUILD_ROOT)/$(1)/final.odb)
+base_parasitics = $(BUILD_ROOT)/$(1)/$(ECO_BASE_RUN)/parasitics
+round_env = DESIGN=$(1) BUILD_DIR=$(call raise_dir,$(1)) BLOCKS_DIR=$(RAISE_BLOCKS) SDC=$(SDC_$(1))
+eco_views = $(foreach block,$(BLOCKS_$(1)),$(call raise_dir,$(block))/views.stamp $(call raise_dir,$(block))/gds.stamp)
+
+# One round of a level
+# $(1) level, $(2) target name, $(3) round, $(4) parasitics folder, $(5) round before or empty
+define eco_round
+
+eco-$(2)-round$(3): $(if $(5),eco-$(2)-round$(5)) $(foreach block,$(BLOCKS_$(1)),eco-$(if $(filter $(block),$(slice)),slice,top))
+	@mkdir -p $(call raise_dir,$(1))/round$(3)
+	$$(call stage,$(1),raise/round$(3),eco/round.tcl eco/$(1)_round$(3).tcl $$(call settings,$(1)) $(SDC_$(1)) \
+	    $(call round_start,$(1),$(5)) $(4)/SS.spef $(4)/FF.spef $$(call eco_views,$(1)),$(call raise_dir,$(1))/round$(3)/final.odb,\
+	    $(call round_env,$(1)) ECO_START=$(call round_start,$(1),$(5)) ECO_PARASITICS=$(4) \
+	    ECO_OUT=$(call raise_dir,$(1))/round$(3) $$(PNR) eco/$(1)_round$(3).tcl)
+
+.PHONY: eco-$(2)-round$(3)
+endef
+
+# The revision's files of a level, from its last round
+# $(1) level, $(2) target name, $(3) last round
+define eco_level
+
+eco-$(2)-final: eco-$(2)-round$(3)
+	$$(call stage,$(1),raise/final,$(call raise_dir,$(1))/round$(3).stamp,$(call raise_dir,$(1))/final.def,\
+	    for kind in odb def v; do cp $(call raise_dir,$(1))/round$(3)/final.$$$$kind $(call raise_dir,$(1))/final.$$$$kind || exit 1; done && \
+	    cp $(call raise_dir,$(1))/round$(3)/netlist.v $(call raise_dir,$(1))/netlist.v)
+
+eco-$(2)-gds: eco-$(2)-final
+	$$(call stage,$(1),raise/gds,$(call raise_dir,$(1))/final.stamp flow/gds.py $$(call eco_views,$(1)),$(call raise_dir,$(1))/final.gds,\
+	    $(call round_env,$(1)) BLOCKS='$(BLOCKS_$(1))' QT_QPA_PLATFORM=offscreen klayout -zz -r flow/gds.py)
+
+eco-$(2): eco-$(2)-gds
+
+.PHONY: eco-$(2)-final eco-$(2)-gds eco-$(2)
+endef
+
+# Rounds of each level
+ECO_ROUNDS_mod_slice := 1
+ECO_ROUNDS_mod_engine := 1
+$(eval $(call eco_round,$(slice),slice,1,$(call base_parasitics,$(slice)),))
+$(eval $(call eco_level,$(slice),slice,1))
+$(eval $(call eco_round,$(top),top,1,$(call base_parasitics,$(top)),))
+$(eval $(call eco_level,$(top),top,1))
+
+# Revised slice views for the top's rounds, one session per corner, with the slice's own views SDC
+eco-slice: eco-slice-views
+
+eco-slice-views: eco-slice-gds
+	@mkdir -p $(RAISE_BLOCKS)
+	@ln -sfn ../$(slice)/raise $(RAISE_BLOCKS)/$(slice)
+	$(call stage,$(slice),raise/views,$(call raise_dir,$(slice))/final.stamp flow/abstract.tcl $(VIEWS_SDC_$(slice)) $(SDC_$(slice)) \
+	    $(call settings,$(slice)),$(call raise_dir,$(slice))/views/$(slice)_FF.lib,\
+	    for corner in SS TT FF; do \
+	        $(call round_env,$(slice)) VIEWS_SDC=$(VIEWS_SDC_$(slice)) VIEW_STAGE=final VIEW_DIR=views CORNER=$$corner \
+	            $(PNR) flow/abstract.tcl || exit 1; \
+	    done)
+
+eco: eco-slice eco-top
+
+.PHONY: eco eco-slice-views
+
+# Equivalence of every round's netlist with the RTL; the slice stands as a black box at the top
+MACRO_LIBS_mod_engine = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+equiv_top = $(EQUIV_CHECK) --top $(top) --netlist $(1) --work $(2) --stages $(BUILD_ROOT)/$(top)/synth_stages \
+    $(addprefix --macro-lib ,$(MACRO_LIBS_mod_engine) $(call raise_dir,$(slice))/views/$(slice)_SS.lib) \
+    $(addprefix --clock ,$(call design_clocks,design.json)) --constant scan_en=0 --remove-port scan_out \
+    $(filter-out rtl/$(slice).sv,$(RTL_FILES_mod_engine))
+
+eco-equiv:
+	@status=0; \
+	for round in $(ECO_ROUNDS_mod_slice); do \
+	    work=$(call raise_dir,$(slice))/round$$round/equiv; \
+	    $(call equiv_slice,$(call raise_dir,$(slice))/round$$round/netlist.v,$$work) || status=1; \
+	done; \
+	for round in $(ECO_ROUNDS_mod_engine); do \
+	    work=$(call raise_dir,$(top))/round$$round/equiv; \
+	    $(call equiv_top,$(call raise_dir,$(top))/round$$round/netlist.v,$$work) || status=1; \
+	done; \
+	exit $$status
+
+# Cells added or moved since the base, at most 3% of each level's instances over all rounds
+touched = python3 eco/touched.py $(1) $(2) --limit 3.0
+
+eco-touched:
+	@status=0; \
+	for level in $(slice) $(top); do \
+	    $(call touched,$(BUILD_ROOT)/$$level/final.def,$(BUILD_ROOT)/$$level/raise/final.def) \
+	        --list $(BUILD_ROOT)/$$level/raise/touched.txt || status=1; \
+	done; \
+	exit $$status
+
+eco-touched-bad-case:
+	@status=0; $(call touched,eco/tests/touched_base.def,eco/tests/touched_over.def) || status=$$?; \
+	if [ $$status -eq 1 ]; then echo "the touched-cell count fails on the case over the limit, as expected"; \
+	else echo "the touched-cell count ended with $$status on the case over the limit, where 1 was expected"; exit 1; fi
+
+# SLVT share of each level's revision
+eco-vt-share:
+	@status=0; \
+	$(call vt_share,$(call raise_dir,$(slice))/final.def,$(CELL_ESTIMATE_mod_slice)) || status=1; \
+	$(call vt_share,$(call raise_dir,$(top))/final.def,$(CELL_ESTIMATE_mod_engine)) || status=1; \
+	exit $$status
+
+.PHONY: eco-equiv eco-touched eco-touched-bad-case eco-vt-share
