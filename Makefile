@@ -292,3 +292,6 @@ signoff: layout
 	echo "signoff: done, status $$status"; exit $$status
 
 .PHONY: signoff
+
+# Timing ECO rounds of the 1.0 GHz revision
+include eco/eco.mk
