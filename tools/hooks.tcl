@@ -39,3 +39,14 @@ proc count_route_violations {report} {
     close $handle
     return $count
 }
+
+# Repair setup in a timing ECO by sizing, threshold swaps and buffers alone, so that logic, pins and places stay
+proc repair_setup_in_place {margin} {
+    repair_timing -setup -setup_margin $margin -sequence {size vt_swap buffer} -skip_pin_swap -skip_gate_cloning \
+        -skip_buffer_removal -skip_last_gasp -skip_remap
+}
+
+# Repair hold in a timing ECO only at the ends that miss the margin, without moving cells
+proc repair_hold_in_place {margin} {
+    repair_timing -hold -hold_margin $margin -hold_missed_only -skip_cell_moves
+}
