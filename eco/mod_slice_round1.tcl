@@ -20,9 +20,8 @@ write_endpoints $out/hold_ends_before.txt $round_hold_margin min -corner FF
 remove_fillers
 set before [instance_state]
 global_route -start_incremental
-repair_timing -setup -setup_margin $round_setup_margin -sequence {size vt_swap buffer} -skip_pin_swap \
-    -skip_gate_cloning -skip_buffer_removal -skip_last_gasp -skip_remap
-repair_timing -hold -hold_margin $round_hold_margin -skip_cell_moves
+repair_setup_in_place $round_setup_margin
+repair_hold_in_place $round_hold_margin
 report_round repaired
 
 finish_round $before
