@@ -310,4 +310,9 @@ signoff: layout
 	echo "signoff: done, status $$status"; exit $$status
 
 .PHONY: signoff
+
+# Hand-off views
 include flow/views.mk
+
+# Timing ECO rounds of the 1.0 GHz revision
+include eco/eco.mk
