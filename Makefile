@@ -253,16 +253,37 @@ ir_cells = python3 scripts/ir_cells.py --power $(1) --ground $(2) --volts 0.7 --
 ir-top-cells:
 	$(call ir_cells,$(IR_RUN)/ir/VDD.voltage.csv,$(IR_RUN)/ir/VSS.voltage.csv)
 
+# Drop at the top's ends of the vias onto the slices' pin straps, solved by the router's own analysis with
+# the sign-off run's workload and sources, which spreads each slice's current over its pin straps
+IR_LAYOUT ?= $(BUILD_ROOT)/$(top)
+IR_SLICE_RUN ?= $(BUILD_ROOT)/$(slice)/signoff-full
+IR_CONFIG ?= signoff/mod_engine.toml
+ir_landing = PNR='$(PNR)' python3 scripts/ir_landing.py --share 1.6 --volts 0.7
+
+ir-top-landing:
+	$(ir_landing) --db $(IR_LAYOUT)/final.odb --instances $(IR_RUN)/power/instances.tsv \
+	    --block $(slice)=$(IR_SLICE_RUN)/report.json --config $(IR_CONFIG) --limits signoff/mod_engine.limits.toml \
+	    --signoff-ir $(IR_RUN)/ir --work $(IR_RUN)/ir-landing --table $(IR_RUN)/ir-landing/landing.csv
+
+ir-landing-bad-case:
+	@status=0; $(ir_landing) --table tests/cases/ir_landing_over_share.csv || status=$$?; \
+	if [ $$status -eq 1 ]; then echo "the landing check fails on the table over the share, as expected"; \
+	else echo "the landing check ended with $$status on the table over the share, where 1 was expected"; exit 1; fi
+
+ir-top: ir-top-cells ir-top-landing
+
 ir-cells-bad-case:
 	@status=0; $(call ir_cells,tests/cases/ir_over_share_VDD.csv,tests/cases/ir_over_share_VSS.csv) || status=$$?; \
 	if [ $$status -eq 1 ]; then echo "the drop check fails on the solution over the share, as expected"; \
 	else echo "the drop check ended with $$status on the solution over the share, where 1 was expected"; exit 1; fi
 
 verify: equiv-slice scan-sim-slice scan-sim-top reset-sim vt-share
-verify-cases: equiv-bad-case scan-sim-bad-case reset-sim-bad-case vt-share-bad-case ir-cells-bad-case
+verify-cases: equiv-bad-case scan-sim-bad-case reset-sim-bad-case vt-share-bad-case ir-cells-bad-case \
+    ir-landing-bad-case
 
 .PHONY: equiv-slice equiv-bad-case scan-sim-slice scan-sim-top scan-sim-bad-case reset-sim reset-sim-rtl \
-    reset-sim-slice reset-sim-bad-case vt-share vt-share-bad-case ir-top-cells ir-cells-bad-case verify verify-cases
+    reset-sim-slice reset-sim-bad-case vt-share vt-share-bad-case ir-top-cells ir-cells-bad-case ir-top-landing ir-landing-bad-case \
+    ir-top verify verify-cases
 
 # Cells and flops of each unit, from a second synthesis that keeps every module, after two bad netlists fail
 UNITS = $(BUILD_ROOT)/units
@@ -306,7 +327,7 @@ signoff: layout
 	for level in $(slice) $(top); do \
 	    signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) --out $(BUILD_ROOT)/$$level/signoff-full $(SIGNOFF_ARGS) || status=1; \
 	done; \
-	$(MAKE) -k flat-timing verify ir-top-cells check NETLIST_STAGE=final || status=1; \
+	$(MAKE) -k flat-timing verify ir-top check NETLIST_STAGE=final || status=1; \
 	echo "signoff: done, status $$status"; exit $$status
 
 .PHONY: signoff
