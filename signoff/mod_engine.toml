@@ -7,11 +7,12 @@ patience = 8
 
 [vars]
 slice_views = "build/mod_slice/views"
+layout = "build/mod_engine"
 
 [files]
 synth = "build/mod_engine/synth.v"
-def = "build/mod_engine/final.def"
-gds = "build/mod_engine/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 # Functional mode at the base period, and scan shift
 [[mode]]
