@@ -1,5 +1,11 @@
 # Timing ECO rounds of the 1.0 GHz revision
 
+# Design files of the revision, generated from the base's with clk_core at 1.000 ns
+eco-designs:
+	python3 scripts/raise_designs.py
+
+.PHONY: eco-designs
+
 # Base sign-off run whose parasitics the first round of each level reads
 ECO_BASE_RUN ?= signoff-full
 RAISE_BLOCKS = $(BUILD_ROOT)/raise-blocks

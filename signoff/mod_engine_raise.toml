@@ -1,6 +1,7 @@
 # Mirror-on-drop engine sign-off, 1.0 GHz revision
 include = "signoff/mod_engine.limits.toml"
-design = "design.json"
+# The design file differs from the base's in clk_core alone, and scripts/raise_designs.py writes it
+design = "design_raise.json"
 
 # The clock audit walks every data pin of 52,000 cells and ran past 60 minutes at the default
 patience = 8

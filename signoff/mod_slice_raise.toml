@@ -1,6 +1,7 @@
 # Capture slice sign-off, 1.0 GHz revision
 include = "signoff/mod_slice.limits.toml"
-design = "designs/mod_slice.json"
+# The design file differs from the base's in clk_core alone, and scripts/raise_designs.py writes it
+design = "designs/mod_slice_raise.json"
 
 # The clock audit of 45,000 cells took 48 minutes against the default limit of 60
 patience = 4
