@@ -7,9 +7,8 @@ source $platform/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
 
-# Aim setup 10 ps past the flow's margin, because the slices' timing models read the grant outputs
-# about that much better than flat timing of the engine does
-set round_setup_margin [expr {$setup_margin + 10}]
+# Aim at the flow's margins
+set round_setup_margin $setup_margin
 set round_hold_margin $hold_margin
 
 # Time the start
