@@ -93,6 +93,16 @@ eco-equiv:
 	done; \
 	exit $$status
 
+# A round's slice netlist with two ring data bits swapped, which the equivalence check must fail
+eco_last_slice_round = $(call raise_dir,$(slice))/round$(lastword $(ECO_ROUNDS_mod_slice))
+
+eco-equiv-bad-case:
+	python3 scripts/edit_netlist.py tests/cases/mod_slice_swapped_ring_bits.edits $(eco_last_slice_round)/netlist.v \
+	    $(eco_last_slice_round)/swapped_ring_bits.v
+	@status=0; $(call equiv_slice,$(eco_last_slice_round)/swapped_ring_bits.v,$(eco_last_slice_round)/equiv_bad) || status=$$?; \
+	if [ $$status -eq 1 ]; then echo "equivalence fails on the round's altered netlist, as expected"; \
+	else echo "equivalence ended with $$status on the round's altered netlist, where 1 (not equivalent) was expected"; exit 1; fi
+
 # Cells added or moved since the base, at most 3% of each level's instances over all rounds
 touched = python3 eco/touched.py $(1) $(2) --limit 3.0
 
@@ -116,4 +126,4 @@ eco-vt-share:
 	$(call vt_share,$(call raise_dir,$(top))/final.def,$(CELL_ESTIMATE_mod_engine)) || status=1; \
 	exit $$status
 
-.PHONY: eco-equiv eco-touched eco-touched-bad-case eco-vt-share
+.PHONY: eco-equiv eco-equiv-bad-case eco-touched eco-touched-bad-case eco-vt-share
