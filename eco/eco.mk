@@ -127,3 +127,29 @@ eco-vt-share:
 	exit $$status
 
 .PHONY: eco-equiv eco-equiv-bad-case eco-touched eco-touched-bad-case eco-vt-share
+
+# Flat timing of the revision, from both levels' sign-off runs of it
+ECO_FLAT = $(BUILD_ROOT)/flat/raise
+
+eco-flat-timing:
+	@mkdir -p $(ECO_FLAT)
+	for corner in SS FF; do \
+	    SLICE_RUN=$(call raise_dir,$(slice))/signoff-full TOP_RUN=$(call raise_dir,$(top))/signoff-full CORNER=$$corner \
+	    REPORT_DIR=$(ECO_FLAT) $(PNR) scripts/flat_timing.tcl > $(ECO_FLAT)/flat_$$corner.log 2>&1 || \
+	        { tail -n 20 $(ECO_FLAT)/flat_$$corner.log; exit 1; }; \
+	    cat $(ECO_FLAT)/flat_$$corner.txt; \
+	done
+
+# Sign-off of the revision's two levels, slice first because the top's run reads the slice's verdict, then
+# the revision's own checks. A failing level or check does not stop the rest; the target fails at the end.
+signoff-raise: eco
+	@status=0; \
+	for level in $(slice) $(top); do \
+	    signoff run signoff/$${level}_raise.toml -D build_root=$(BUILD_ROOT) -D revision=raise -j $(SIGNOFF_CORES) \
+	        --out $(BUILD_ROOT)/$$level/raise/signoff-full --record $(SIGNOFF_ARGS) || status=1; \
+	done; \
+	$(MAKE) -k eco-flat-timing eco-equiv eco-touched eco-vt-share ir-top-cells \
+	    IR_RUN=$(call raise_dir,$(top))/signoff-full || status=1; \
+	echo "signoff-raise: done, status $$status"; exit $$status
+
+.PHONY: eco-flat-timing signoff-raise
