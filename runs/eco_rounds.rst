@@ -1,0 +1,179 @@
+ECO rounds of the 1.0 GHz revision
+==================================
+
+The revision starts from the base layouts of runs r05 (slice, 43,843 placed
+cells) and r06 (top, 53,517), built by flow commit 2ac24ad from RTL commit
+d9723a5. Each level gets one round (``make eco``), which reads the base's
+routed database with the parasitics of the base's whole sign-off run, times
+clk_core at 1.000 ns and repairs setup to 15 ps and hold to 10 ps at FF. These
+are the flow's own margins, so a round changes cells only where the revision
+misses them. Repair may size cells, swap their Vt and add buffers, and hold
+buffers go only on endpoints below the margin. The scripts are those of commit
+0be445a. The slice's round has not changed since commit 1af5599 and its stage
+stayed up to date. The top's round was run again at 0be445a.
+
+Both levels already met the margins at 1.000 ns, so neither round changed a
+cell. No endpoint was under the setup or hold margin before the round, and
+the lists of endpoints that the rounds write were empty. The round wrote the
+same DEF and GDS as the base, byte for byte. This is the expected result on a
+base whose flow already times clk_core at 1.000 ns. No second round was
+needed.
+
+Rounds
+------
+
+Setup is at SS and hold at FF, in the functional mode. "Before" is timed on
+the parasitics of the base's sign-off run. "After" is timed on the round's
+own extraction of the unchanged layout, which accounts for the small
+differences.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, round
+     - Setup WNS before / after (ps)
+     - Setup TNS
+     - Hold WNS before / after (ps)
+     - Added / moved / resized
+     - Equivalence
+     - Worst paths, none under the margins
+   * - mod_slice, 1
+     - +46.8 / +47.1
+     - 0 / 0
+     - +10.4 / +10.4
+     - 0 / 0 / 0
+     - EQUIVALENT, 16 s
+     - setup ``deq_record[1]`` to ``deq_record_port[1]``. Hold
+       ``u_deflect_arbiter.lane_grant[2]`` to ``grant_body[65]`` (scan input)
+   * - mod_engine, 1
+     - +25.7 / +23.1
+     - 0 / 0
+     - +11.0 / +12.1
+     - 0 / 0 / 0
+     - EQUIVALENT, 16 s
+     - setup ``u_slice2`` to ``adm2_grant[4]``. Hold
+       ``u_link0_first.skid_data[104]`` to ``skid_data[54]`` (scan input)
+
+Lines from the top's round log::
+
+    round round1 before: setup WNS 25.7 ps, TNS 0.0 ps at SS; hold WNS 11.0 ps at FF, 32.1 ps at SS
+    round round1: 0 added, 0 removed, 0 resized, 0 threshold swaps, 0 moved, 0 nets to route
+    round round1: 0 routing violations left, 0 nets over the antenna ratio
+    round round1 after: setup WNS 23.1 ps, TNS 0.0 ps at SS; hold WNS 12.1 ps at FF, 32.2 ps at SS
+
+``make eco-equiv`` proved both rounds' netlists against the RTL, with scan held
+off and the slice compared at its pins in the top (34 s for both).
+``make eco-touched`` counted 0 of 43,849 slice instances and 0 of 53,525 top
+instances added or moved, against the 3% limit. ``make eco-vt-share`` gave
+SLVT shares of 2.0% (slice) and 3.8% (top).
+
+Sign-off checks of the round outputs
+------------------------------------
+
+Both revisions were judged with ``--only slack,electrical,routing,frozen,goals``
+at clk_core 1000 ps, with the design files of commit e230a4f
+(``design_raise.json`` and ``designs/mod_slice_raise.json``, which
+``scripts/raise_designs.py`` generates from the base's, ``make eco-designs``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - mod_slice
+     - mod_engine
+   * - setup WNS, func SS
+     - +46.5 ps, ``deq_record[1]`` to ``deq_record_port[1]``
+     - +27.7 ps, counter macro 0 ``rdata_out[0]`` to counter macro 1
+   * - hold WNS, func FF
+     - +10.4 ps
+     - +11.0 ps
+   * - output setup, func SS
+     - +94.3 ps at ``adm_grant[1]``
+     - +62.4 ps at ``adm0_grant[4]``
+   * - slack, electrical, routing
+     - PASS (42, 13 and 6 items)
+     - PASS (42, 13 and 6 items)
+   * - frozen
+     - ERROR
+     - ERROR
+   * - goals
+     - ERROR, period_clk_core_ns 1 passes
+     - ERROR, period_clk_core_ns 1 passes
+   * - run time
+     - 8 minutes
+     - 17 minutes
+
+The frozen check stops on both levels with::
+
+    ERROR frozen       0 of 1 items passed
+            error run: frozen.start is the final layout itself
+
+The revision's ``final.def`` is a copy of the base's, because the round
+changed nothing, and the check refuses to compare a layout with itself. Its
+figures (cells_added and the rest) are then missing, so the goal
+eco_touched_pct errors too (``this run measured no figure cells_added``). The
+goals die_area_um2, bench_egress_per_kcycle and
+bench_max_grant_latency_cycles errored only because their checks were left
+out of these runs. ``make eco-touched`` gives the count that the goal would
+judge, 0.00% at both levels.
+
+Trials with changed cells
+-------------------------
+
+To see the round steps, the equivalence check and the frozen check work on a
+round that changes cells, the slice's round was run again in a scratch folder
+with its hold margin at 15 ps. These layouts are not part of the revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Round at 0be445a, hold margin 15 ps
+     - Earlier draft of the round, hold margin 15 ps
+   * - added / moved / resized
+     - 475 / 35 / 37
+     - 1,185 / 141 / 46
+   * - touched, against 3.0%
+     - 1.16%
+     - 3.02%, fails
+   * - setup WNS before / after
+     - +46.8 / +36.0 ps
+     - +46.8 / +43.1 ps
+   * - hold WNS before / after
+     - +10.4 / +14.7 ps
+     - +10.4 / +14.4 ps
+   * - endpoints under 15 ps, before / after
+     - 491 / 6
+     - not listed
+   * - routing violations, antennas
+     - 0, 0
+     - 0, 0
+   * - equivalence (``make eco-equiv``)
+     - EQUIVALENT, 11 s
+     - EQUIVALENT, 11 s
+   * - sign-off frozen, goal eco_touched_pct
+     - PASS, 1.1632
+     - PASS, fail 3.0244 (at most 3)
+
+Most of the 491 hold endpoints were scan inputs in ``u_descriptor_path``
+(166), ``u_sampler_array`` (63) and the verdict input registers (61). The
+earlier trial ran an uncommitted draft of the round, which padded hold
+without the restriction to endpoints that miss and did not put back the
+cells that hold repair had moved, so it added 2.5 times the buffers. The equivalence check
+fails as it must on the first trial's netlist with two ring data bits swapped
+(``make eco-equiv-bad-case``, NOT-EQUIVALENT, exit 1 after 64 s).
+
+Not run
+-------
+
+- The whole sign-off of the revision (``make signoff-raise``), and with it
+  gate simulation and power at 1.0 GHz, IR drop, DRC, LVS, the levels check
+  and the record. On the new design files, lock and design passed at each
+  level, and the top's bench passed all 11 runs at ``+period_ns=1``
+  (``clock/clk_core  period_ns is 1.0; the runs applied 1.0 ns``).
+- Flat timing of the revision, which needs those whole runs.
+- Scan simulation of the revision's netlists.
+
+The figures hold for the base layouts of runs r05 and r06 only. A rebuilt
+base needs ``make eco`` again, whose stages follow the content of the base's
+database and parasitics.
