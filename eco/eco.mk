@@ -1,5 +1,11 @@
 # Timing ECO rounds of the 1.0 GHz revision
 
+# Design files of the revision, generated from the base's with clk_core at 1.000 ns
+eco-designs:
+	python3 scripts/raise_designs.py
+
+.PHONY: eco-designs
+
 # Base sign-off run whose parasitics the first round of each level reads
 ECO_BASE_RUN ?= signoff-full
 RAISE_BLOCKS = $(BUILD_ROOT)/raise-blocks
@@ -87,6 +93,16 @@ eco-equiv:
 	done; \
 	exit $$status
 
+# A round's slice netlist with two ring data bits swapped, which the equivalence check must fail
+eco_last_slice_round = $(call raise_dir,$(slice))/round$(lastword $(ECO_ROUNDS_mod_slice))
+
+eco-equiv-bad-case:
+	python3 scripts/edit_netlist.py tests/cases/mod_slice_swapped_ring_bits.edits $(eco_last_slice_round)/netlist.v \
+	    $(eco_last_slice_round)/swapped_ring_bits.v
+	@status=0; $(call equiv_slice,$(eco_last_slice_round)/swapped_ring_bits.v,$(eco_last_slice_round)/equiv_bad) || status=$$?; \
+	if [ $$status -eq 1 ]; then echo "equivalence fails on the round's altered netlist, as expected"; \
+	else echo "equivalence ended with $$status on the round's altered netlist, where 1 (not equivalent) was expected"; exit 1; fi
+
 # Cells added or moved since the base, at most 3% of each level's instances over all rounds
 touched = python3 eco/touched.py $(1) $(2) --limit 3.0
 
@@ -110,4 +126,30 @@ eco-vt-share:
 	$(call vt_share,$(call raise_dir,$(top))/final.def,$(CELL_ESTIMATE_mod_engine)) || status=1; \
 	exit $$status
 
-.PHONY: eco-equiv eco-touched eco-touched-bad-case eco-vt-share
+.PHONY: eco-equiv eco-equiv-bad-case eco-touched eco-touched-bad-case eco-vt-share
+
+# Flat timing of the revision, from both levels' sign-off runs of it
+ECO_FLAT = $(BUILD_ROOT)/flat/raise
+
+eco-flat-timing:
+	@mkdir -p $(ECO_FLAT)
+	for corner in SS FF; do \
+	    SLICE_RUN=$(call raise_dir,$(slice))/signoff-full TOP_RUN=$(call raise_dir,$(top))/signoff-full CORNER=$$corner \
+	    REPORT_DIR=$(ECO_FLAT) $(PNR) scripts/flat_timing.tcl > $(ECO_FLAT)/flat_$$corner.log 2>&1 || \
+	        { tail -n 20 $(ECO_FLAT)/flat_$$corner.log; exit 1; }; \
+	    cat $(ECO_FLAT)/flat_$$corner.txt; \
+	done
+
+# Sign-off of the revision's two levels, slice first because the top's run reads the slice's verdict, then
+# the revision's own checks. A failing level or check does not stop the rest; the target fails at the end.
+signoff-raise: eco
+	@status=0; \
+	for level in $(slice) $(top); do \
+	    signoff run signoff/$${level}_raise.toml -D build_root=$(BUILD_ROOT) -D revision=raise -j $(SIGNOFF_CORES) \
+	        --out $(BUILD_ROOT)/$$level/raise/signoff-full --record $(SIGNOFF_ARGS) || status=1; \
+	done; \
+	$(MAKE) -k eco-flat-timing eco-equiv eco-touched eco-vt-share ir-top-cells \
+	    IR_RUN=$(call raise_dir,$(top))/signoff-full || status=1; \
+	echo "signoff-raise: done, status $$status"; exit $$status
+
+.PHONY: eco-flat-timing signoff-raise
