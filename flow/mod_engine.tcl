@@ -38,8 +38,15 @@ set strap_pitch 5.4
 set m5_strap_pitch 2.7
 set m7_pitch 10.8
 set mesh_pitch 20.0
-set mesh_width 1.6
+set mesh_width 2.0
 set dense_mesh_width 2.0
+
+# A second M8 and M9 pair runs halfway between the mesh lines over the whole core, not only over the
+# north-east macros, so that the far ends of the slices sit within 10 um of a mesh pair
+set dense_mesh_everywhere 1
+
+# Width of the M7 pair on each slice's centre column (0 leaves it out)
+set slice_feed_width 2.0
 
 # Clock tree and timing repair
 # A path that meets 1.000 ns with the setup margin keeps the 55 ps that the base needs at 960 MHz.

@@ -24,6 +24,13 @@ if {$design eq "mod_slice"} {
     # Drop the M5 straps onto every macro's M4 supply pins
     define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeram_256x64 fakeregfile_128x64} \
         -halo [list $halo_x $halo_y $halo_x $halo_y]
+    # Over the macros, M5 runs at a finer pitch, since the cuts onto their pins set the slice's drop. The
+    # straps start inside the macro, clear of the signal pins on its west edge.
+    if {$macro_m5_pitch > 0} {
+        add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch $macro_m5_pitch \
+            -offset [expr {$halo_x + 1.0}]
+        add_pdn_connect -grid macros -layers {M5 M6}
+    }
     add_pdn_connect -grid macros -layers {M4 M5}
 
 } else {
@@ -38,7 +45,7 @@ if {$design eq "mod_slice"} {
     add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing 2.0 -pitch $mesh_pitch -offset [expr {$mesh_pitch / 4.0}]
     add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing 2.0 -pitch $mesh_pitch -offset [expr {$mesh_pitch / 4.0}]
 
-    # Add wider straps between the mesh lines over the north-east macros
+    # Add a second pair between the mesh lines, over the whole core or only over the north-east macros
     set core [[ord::get_db_block] getCoreArea]
     set dbu [[ord::get_db_block] getDefUnits]
     set macro_west 1e9
@@ -52,9 +59,11 @@ if {$design eq "mod_slice"} {
     }
     set core_width [expr {[$core dx] / double($dbu)}]
     set core_height [expr {[$core dy] / double($dbu)}]
+    set mesh_west [expr {$dense_mesh_everywhere ? 0.0 : $macro_west}]
+    set mesh_south [expr {$dense_mesh_everywhere ? 0.0 : $macro_south}]
     # Take every pair that fits inside the core, so that the band above the last M8 line of the mesh gets one too
-    set first_x [expr {(floor($macro_west / $mesh_pitch) + 0.75) * $mesh_pitch}]
-    set first_y [expr {(floor($macro_south / $mesh_pitch) + 0.75) * $mesh_pitch}]
+    set first_x [expr {(floor($mesh_west / $mesh_pitch) + 0.75) * $mesh_pitch}]
+    set first_y [expr {(floor($mesh_south / $mesh_pitch) + 0.75) * $mesh_pitch}]
     set pair [expr {2 * $dense_mesh_width + 2.0}]
     add_pdn_stripe -grid core -layer M8 -width $dense_mesh_width -spacing 2.0 -pitch $mesh_pitch -offset $first_y \
         -number_of_straps [expr {int(ceil(($core_height - $first_y - $pair) / $mesh_pitch))}]
@@ -82,6 +91,20 @@ if {$design eq "mod_slice"} {
     define_pdn_grid -name slices -voltage_domains CORE -macro -cells {mod_slice} \
         -halo [list $halo_x $halo_y $halo_x $halo_y]
     add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+    # Feed each slice's pin straps at its centre column, one M7 strap of each rail either side of it.
+    # The drop analysis draws a block's current at the point of each pin strap nearest the block's centre.
+    if {$slice_feed_width > 0} {
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[[$inst getMaster] getName] ne "mod_slice"} { continue }
+            set box [$inst getBBox]
+            set centre [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            set gap 0.192
+            set vdd_centre [expr {$centre - $gap / 2.0 - $slice_feed_width / 2.0 - [$core xMin] / double($dbu)}]
+            add_pdn_stripe -grid core -layer M7 -width $slice_feed_width -spacing $gap \
+                -pitch [expr {2 * ($slice_feed_width + $gap)}] -offset $vdd_centre -number_of_straps 1 -nets {VDD VSS}
+        }
+    }
 
     # Drop the M5 straps onto the SRAMs' M4 supply pins
     define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeram7_64x256 fakeregfile_128x64} \

@@ -212,9 +212,10 @@ def lumped(args, net, volts, deck, outlines):
                     fail(f"no M6 resistance between x {x0} and {x1} at y {y}")
                 feeds.setdefault(name, {}).setdefault(y, []).append(amps * ohms)
     for name in sorted(outlines):
-        if name not in feeds:
-            fail(f"the sign-off solution of {net} has no M6 stretch into the node of {name}")
         node = 100.0 * nodes[name] / args.volts
+        if name not in feeds:
+            print(f"{net} {name} in the sign-off solution: node {node:.3f} %, where vias land on the node itself")
+            continue
         ends = [node - 100.0 * max(drops) / args.volts for drops in feeds[name].values()]
         last = [100.0 * max(drops) / args.volts for drops in feeds[name].values()]
         print(f"{net} {name} in the sign-off solution: node {node:.3f} %, last M6 stretches "

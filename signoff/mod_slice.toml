@@ -5,10 +5,13 @@ design = "designs/mod_slice.json"
 # The clock audit of 45,000 cells took 48 minutes against the default limit of 60
 patience = 4
 
+[vars]
+layout = "build/mod_slice"
+
 [files]
 synth = "build/mod_slice/synth.v"
-def = "build/mod_slice/final.def"
-gds = "build/mod_slice/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 # Functional mode at the base period, and scan shift
 [[mode]]
