@@ -27,7 +27,6 @@ set pin_ports(south) {ring_out_valid ring_out_data}
 # M5 straps run at half the M6 pitch, so that two of each rail cross every descriptor macro's M4 supply pins
 set strap_pitch 5.4
 set m5_strap_pitch 2.7
-set macro_m5_pitch 1.35
 
 # Clock tree and timing repair
 # A path that meets 1.000 ns with the setup margin keeps the 55 ps that the base needs at 960 MHz.

@@ -24,13 +24,6 @@ if {$design eq "mod_slice"} {
     # Drop the M5 straps onto every macro's M4 supply pins
     define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeram_256x64 fakeregfile_128x64} \
         -halo [list $halo_x $halo_y $halo_x $halo_y]
-    # Over the macros, M5 runs at a finer pitch, since the cuts onto their pins set the slice's drop. The
-    # straps start inside the macro, clear of the signal pins on its west edge.
-    if {$macro_m5_pitch > 0} {
-        add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch $macro_m5_pitch \
-            -offset [expr {$halo_x + 1.0}]
-        add_pdn_connect -grid macros -layers {M5 M6}
-    }
     add_pdn_connect -grid macros -layers {M4 M5}
 
 } else {

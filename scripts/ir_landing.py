@@ -210,16 +210,17 @@ def lumped(args, net, volts, deck, outlines):
                 ohms = sum(r for a, b, r in pieces.get(round(1000 * y), []) if a >= lo and b <= hi)
                 if ohms <= 0:
                     fail(f"no M6 resistance between x {x0} and {x1} at y {y}")
-                feeds.setdefault(name, {}).setdefault(y, []).append(amps * ohms)
+                feeds.setdefault(name, {}).setdefault(y, []).append((amps, amps * ohms))
     for name in sorted(outlines):
         node = 100.0 * nodes[name] / args.volts
         if name not in feeds:
             print(f"{net} {name} in the sign-off solution: node {node:.3f} %, where vias land on the node itself")
             continue
-        ends = [node - 100.0 * max(drops) / args.volts for drops in feeds[name].values()]
-        last = [100.0 * max(drops) / args.volts for drops in feeds[name].values()]
-        print(f"{net} {name} in the sign-off solution: node {node:.3f} %, last M6 stretches "
-              f"{min(last):.3f} to {max(last):.3f} %, their far ends {min(ends):.3f} to {max(ends):.3f} % "
+        # Follow the stretch that carries most of each strap's current, which ends at its nearest via
+        last = [100.0 * max(stretches)[1] / args.volts for stretches in feeds[name].values()]
+        ends = [node - drop for drop in last]
+        print(f"{net} {name} in the sign-off solution: node {node:.3f} %, main M6 stretches into it "
+              f"{min(last):.3f} to {max(last):.3f} %, their via ends {min(ends):.3f} to {max(ends):.3f} % "
               f"over {len(ends)} pin straps")
 
 
