@@ -393,11 +393,12 @@ so that its pads stay inside the die.
      - 55
      - x = bump - 3.92 um
 
-The mesh's M9 straps are 1.6 um wide on a 20 um pitch per rail. A 5 um
-offset from the core edge at 1.08 um centres the VSS straps at
-x = 6.08 + 20k um and the VDD straps at x = 9.68 + 20k um. If you move the
-mesh or resize the die, compute the points again, because a point that lies
-on no strap of its rail stops the drop analysis.
+The mesh's M9 straps are 2.0 um wide, one strap of each rail every 10 um.
+A 5 um offset from the core edge at 1.08 um centres the VSS straps at
+x = 6.08 + 10k um and the VDD straps at x = 10.08 + 10k um, so the VDD points
+lie 0.4 um west of their strap's centre line. If you move the mesh or resize
+the die, compute the points again, because a point that lies on no strap of
+its rail stops the drop analysis.
 
 Checking the constraints
 ------------------------

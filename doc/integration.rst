@@ -230,19 +230,18 @@ full height of the die from y = 1.07 to 445.51 um. The supply is 0.7 V at TT
    :header-rows: 1
 
    * - Rail
-     - M9 straps, 1.6 um wide
      - M9 straps, 2.0 um wide
      - Bumps assumed by the drop analysis
    * - VDD
-     - x = 9.68 + 20k um, k = 0 to 10
-     - x = 120.08 + 20k um, k = 0 to 5
+     - x = 10.08 + 10k um, k = 0 to 21
      - 66, at x = 10 + 40i, y = 20 + 40j um
    * - VSS
-     - x = 6.08 + 20k um, k = 0 to 10
-     - x = 116.08 + 20k um, k = 0 to 5
+     - x = 6.08 + 10k um, k = 0 to 21
      - 55, at x = 30 + 40i, y = 40 + 40j um, the last row at 438
 
-The wider straps lie between the regular ones over the north-east macros.
+The M8 straps below run across the die with the same width and pitch. Each slice
+is also fed on its centre column by an M7 pair, VDD at x = 92.62 um and VSS at
+x = 94.81 um, 2.0 um wide.
 The drop analysis fed each bump as three points along the M9 strap of its
 rail under a 16 um pad, at the pad centre and 6 um either side (sign-off's
 ``power.sources`` of the top). Bumps sparser than this, or off these straps,
