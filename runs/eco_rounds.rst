@@ -177,3 +177,43 @@ Not run
 The figures hold for the base layouts of runs r05 and r06 only. A rebuilt
 base needs ``make eco`` again, whose stages follow the content of the base's
 database and parasitics.
+
+On the base of run r08
+----------------------
+
+The base was rebuilt at commit 12bbed5 with the top's denser power grid (run
+r07, trial E); the slice's layout is that of r05, byte for byte. The rounds
+ran again on it, with the parasitics of r08's whole sign-off runs, at the
+scripts of this record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, round
+     - Setup WNS before / after (ps)
+     - Setup TNS
+     - Hold WNS before / after (ps)
+     - Added / moved / resized
+     - Equivalence
+     - Paths
+   * - mod_slice, 1
+     - +46.8 / +47.1
+     - 0 / 0
+     - +10.4 / +10.4
+     - 0 / 0 / 0
+     - EQUIVALENT
+     - none under the margins
+   * - mod_engine, 1
+     - +20.8 / +17.6
+     - 0 / 0
+     - +9.5 / +10.3
+     - 1 / 0 / 0
+     - EQUIVALENT, 24 s
+     - hold to the scan input of ``u_link2_first.out_data[51]``, 9.5 ps
+       before, mended by one hold buffer; worst setup after the round
+       ``u_slice1`` to ``adm1_grant[2]``
+
+The top's round touched 1 of 55,170 instances (0.002%); the slice's touched
+none. The SLVT share stays at 2.0% (slice) and 4.1% (top) by count. The
+revision's whole sign-off runs (``make signoff-raise``) were not run on this
+base.
