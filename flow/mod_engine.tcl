@@ -45,8 +45,9 @@ set dense_mesh_width 2.0
 # north-east macros, so that the far ends of the slices sit within 10 um of a mesh pair
 set dense_mesh_everywhere 1
 
-# Width of the M7 pair on each slice's centre column (0 leaves it out)
-set slice_feed_width 2.0
+# Width of the M7 pair on each slice's centre column (0 leaves it out). The deck allows M7 at most
+# 0.64 um wide, which ruled out the 2.0 um pair of the grid trials.
+set slice_feed_width 0.544
 
 # Clock tree and timing repair
 # A path that meets 1.000 ns with the setup margin keeps the 55 ps that the base needs at 960 MHz.
