@@ -181,10 +181,11 @@ database and parasitics.
 On the base of run r08
 ----------------------
 
-The base was rebuilt at commit 12bbed5 with the top's denser power grid (run
-r07, trial E); the slice's layout is that of r05, byte for byte. The rounds
-ran again on it, with the parasitics of r08's whole sign-off runs, at the
-scripts of this record.
+The base was rebuilt at commit 1c4b032 with the top's denser power grid (runs
+r07 and r08); the slice's layout is that of r05, byte for byte. The rounds ran
+again on it, with the parasitics of r08's whole sign-off runs, at the scripts
+of this record. On the new top, sign-off's parasitics put 13 grant outputs
+under the 15 ps margin at 1.000 ns, so the top's round changed cells.
 
 .. list-table::
    :header-rows: 1
@@ -204,16 +205,29 @@ scripts of this record.
      - EQUIVALENT
      - none under the margins
    * - mod_engine, 1
-     - +20.8 / +17.6
+     - +5.9 / +7.3
      - 0 / 0
-     - +9.5 / +10.3
-     - 1 / 0 / 0
-     - EQUIVALENT, 24 s
-     - hold to the scan input of ``u_link2_first.out_data[51]``, 9.5 ps
-       before, mended by one hold buffer; worst setup after the round
-       ``u_slice1`` to ``adm1_grant[2]``
+     - +9.7 / +10.3
+     - 2 / 113 / 486 (26 Vt swaps)
+     - EQUIVALENT, 17 s
+     - setup of the 13 grant outputs from +5.9 to +14.7 ps
+       (``u_slice3`` to ``adm3_grant[5]`` the worst) lifted above the
+       margin; hold at the scan inputs of ``u_link0_first.out_data[95]`` and
+       ``u_link2_first.out_data[24]`` mended by two hold buffers. After the
+       round the worst setup paths are the egress data registers
+       (``u_header_builder.d3_template_sum[0]`` to
+       ``u_egress_output.egr_data[446]``, +7.3 ps on the round's own
+       extraction)
 
-The top's round touched 1 of 55,170 instances (0.002%); the slice's touched
-none. The SLVT share stays at 2.0% (slice) and 4.1% (top) by count. The
-revision's whole sign-off runs (``make signoff-raise``) were not run on this
-base.
+Lines from the top's round log::
+
+    round round1 before: setup WNS 5.9 ps, TNS 0.0 ps at SS; hold WNS 9.7 ps at FF, 31.8 ps at SS
+    round round1: 2 added, 0 removed, 486 resized, 26 threshold swaps, 113 moved, 851 nets to route
+    round round1: 0 routing violations left, 0 nets over the antenna ratio
+    round round1 after: setup WNS 7.3 ps, TNS 0.0 ps at SS; hold WNS 10.3 ps at FF, 32.6 ps at SS
+
+The top's round added or moved 115 of its instances (0.21%, against 3%) and
+resized 486 (0.89%). The SLVT share stays at 2.0% (slice) and 4.1% (top) by
+count. The "after" figures come from the round's own extraction; the
+revision's whole sign-off runs (``make signoff-raise``), which would time it
+on sign-off's parasitics, were not run on this base.
