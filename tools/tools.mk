@@ -12,5 +12,6 @@ TOOL_VERSIONS := $(shell gatesyn --version 2>&1; laypnr --version 2>&1 | head -1
 
 # Equivalence and simulation wrappers
 EQUIV_CHECK = bash tools/equiv.sh
+EQUIV_RTL = bash tools/equiv_rtl.sh
 SIM_RTL = bash tools/sim.sh
 SIM_GATES = bash tools/sim.sh --gates
