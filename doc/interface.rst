@@ -303,3 +303,61 @@ Where requests meet
        first reads the word into the staging register
    * - Four slices holding descriptors
      - round-robin pick, one copy per cycle; each slice's order is kept
+
+Exact cycles
+~~~~~~~~~~~~
+
+Where the table above or the specification gives a bound, the design has one
+exact cycle, and the testbench holds its model to it. Edges are counted on
+``clk_core``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event at edge ``t``
+     - Exact outcome
+   * - A credit return transfers on ``egr_crd_*``
+     - ``crd_valid`` of its slice is 1 after edge ``t+2``, the slice samples
+       it at edge ``t+3`` and ``CREDIT`` holds it after edge ``t+5``, so the
+       grants on ``adm_grant`` after edge ``t+6`` are the first to count it
+   * - A slice pops (reads) a descriptor
+     - the slot is in its bank's free count after edge ``t+1`` and the
+       bank's ready flag counts it from then on, so a grant into that bank can
+       be in the grant registers after edge ``t+2``
+
+Between a slice and egress every stage is exact too. A slice pops whenever
+its queue holds a descriptor and the read, check and output stages can move,
+and its output register and skid entry form a two-entry stage. The two link
+stages and the drain buffer of each slice are two-entry stages whose ready is
+a flop, 0 only while the stage's skid entry is full. D1 to D3 move together
+while the ready flop of the egress register is 1, and that register takes a
+word whenever it is empty or ``egr_ready`` is 1. The pops of a slice, and so
+the ready flags of its banks, therefore follow from the grants and
+``egr_ready`` alone, but for the drain bubbles below.
+
+Outcomes left free
+~~~~~~~~~~~~~~~~~~
+
+Each node crosses between ``clk_ring`` and ``clk_core`` through
+synchronizers, so the core cycle at which a ring command acts is not fixed by
+the pins. These outcomes are therefore free, and the testbench's model follows
+the pins for them and counts how often it does:
+
+- The cycle of a credit adjustment. A ``CREDIT_ADJUST`` write is applied
+  at one core edge between its transfer on ``ring_in_*`` and its response on
+  ``ring_out_*``. Grants in that window may count it or not, and its status is
+  judged on the credit of the cycle before it.
+- The cycle of a drain bubble. A top access to ``SNAP_LEN``, ``SEQ``,
+  ``TEMPLATE_CMD`` or ``COUNTER_CMD`` takes its one-cycle bubble at one core
+  edge in the same window. Egress timing and the pops of every slice shift by
+  that cycle.
+
+The ring outcomes below are free for the same reason, and the testbench
+accepts either outcome without following the pins:
+
+- a write met by a core reset pulse ends in error status or completes, and a
+  write dropped by a ring reset leaves the old or the new value;
+- a ring read of a copy counter includes every copy drained before the read
+  and may include copies drained while the command crosses;
+- a copy counter whose copies are still in flight at a core reset may or may
+  not have counted them.

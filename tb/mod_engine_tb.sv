@@ -8,6 +8,7 @@ module mod_engine_tb;
     localparam int ERROR_LIMIT = 20;
     localparam int RING_TIMEOUT = 400;
     localparam int WATCHDOG_CYCLES = 400000;
+    localparam int SLOT_SETTLE = 64;
 
     typedef struct {
         bit [3:0] adm_valid;
@@ -130,6 +131,8 @@ module mod_engine_tb;
     bit finished;
     slice_model slices[PIPES];
     top_model top;
+    drain_model drain_path;
+    bit slot_command;
     random_source traffic_random;
     random_source egress_random;
 
@@ -166,6 +169,8 @@ module mod_engine_tb;
     longint grants_seen[PIPES];
     longint arbitrated_cycles;
     longint exact_cycles;
+    longint followed_adjust;
+    longint followed_bubble;
     longint first_return_edge_after_reset;
     longint reset_release_edge;
 
@@ -273,6 +278,10 @@ module mod_engine_tb;
                      crd_ready_faults[0], crd_ready_faults[1]);
         $display("run %s: %0d core cycles, %0d egress words, %0d ring commands, %0d errors",
                  test_name, core_edge, egress_count, ring_transfers, errors);
+        $display("run %s: the model followed the pins in %0d of %0d slice cycles with candidates (%0d with an adjustment in flight, %0d with a drain bubble in flight)",
+                 test_name, arbitrated_cycles - exact_cycles, arbitrated_cycles, followed_adjust, followed_bubble);
+        $display("run %s: the drain model had a bubble in flight for %0d cycles, held up to %0d states and disagreed with egress in %0d cycles",
+                 test_name, drain_path.bubble_cycles, drain_path.most_states, drain_path.lost_cycles);
         $display("FIGURE cycles %0d", core_edge);
         if (errors == 0)
             $display("BENCH PASS");
@@ -423,8 +432,12 @@ module mod_engine_tb;
         end
         if (slices[pipe].arbitrated.size() != 0) begin
             arbitrated_cycles++;
-            if (slices[pipe].allowed.size() == 1)
+            if (slices[pipe].allowed.size() == 1) begin
                 exact_cycles++;
+            end else begin
+                followed_adjust += slices[pipe].adjust_choice;
+                followed_bubble += slices[pipe].bubble_choice;
+            end
         end
         grants_seen[pipe] += $countones(observed);
         slices[pipe].commit(observed, edge_index);
@@ -529,11 +542,24 @@ module mod_engine_tb;
             core_run_edges++;
         end
 
-        // step the slice models
+        // Step the drain model with the egr_ready of the cycle that ends here,
+        // and check it against the egress register.
+        drain_path.step(edge_index, in_reset, egr_ready === 1'b1);
+        if (core_checks && !$isunknown(egr_valid)
+            && !drain_path.observe_egress(egr_valid === 1'b1, egr_data[255:254]) && drain_path.lost_cycles == 1)
+            fail($sformatf("egr_valid %b (pipe %0d) after edge %0d is not what the drain model allows",
+                           egr_valid, egr_data[255:254], edge_index));
+
+        // step the slice models with the ready flags that the drain allows
         foreach (slices[pipe]) begin
+            bit [1:0] ready_list[$];
+            drain_path.ready_options(pipe, ready_list);
             slices[pipe].step(edge_index, in_reset, last_input[pipe].adm_valid, last_input[pipe].adm_verdict,
-                              last_input[pipe].deq_valid, last_input[pipe].deq_record, last_input[pipe].deq_time);
+                              last_input[pipe].deq_valid, last_input[pipe].deq_record, last_input[pipe].deq_time,
+                              ready_list);
             check_grants(pipe, edge_index);
+            if (core_checks)
+                drain_path.commit(pipe, slices[pipe].ready_fits, slices[pipe].granted_banks);
             note_captures(pipe, edge_index);
         end
         if (in_reset && core_reset_edges == 5)
@@ -709,6 +735,16 @@ module mod_engine_tb;
         end
     endfunction
 
+    // Tell a top access that takes a drain bubble: SNAP_LEN and SEQ, and
+    // writes of TEMPLATE_CMD and of COUNTER_CMD with a defined operation.
+    function bit takes_slot(bit [15:0] address, bit write, bit [31:0] data);
+        if (address[15:6] == 10'h008 || address[15:6] == 10'h00C)
+            return 1'b1;
+        if (write && address == TOP_TEMPLATE_CMD)
+            return 1'b1;
+        return write && address == TOP_COUNTER_CMD && data[9:8] != 2'd3;
+    endfunction
+
     // Serve ring requests one at a time. A ring reset drops the outstanding
     // command, which then ends as dropped.
     initial begin : ring_host
@@ -736,6 +772,9 @@ module mod_engine_tb;
             ring_response_seen = 1'b0;
             ring_transfer_edge = ring_edge + 1;
             ring_transfers++;
+            slot_command = host_node == 0 && takes_slot(host_address, host_write, host_data);
+            if (slot_command)
+                drain_path.start_slot();
             resets_before = ring_reset_count;
             @(negedge clk_ring);
             ring_in_valid = 1'b0;
@@ -748,6 +787,10 @@ module mod_engine_tb;
                 waited++;
             end
             ring_outstanding = 1'b0;
+            if (slot_command && ring_response_seen)
+                drain_path.end_slot(ring_response[53] !== 1'b1);
+            else if (slot_command)
+                drain_path.drop_slot(core_edge + SLOT_SETTLE);
             if (!ring_response_seen) begin
                 host_dropped = 1'b1;
                 if (ring_reset_count == resets_before)
@@ -855,7 +898,7 @@ module mod_engine_tb;
             if (return_queue.size() != 0)
                 fail($sformatf("%s: %0d credit returns not taken", label, return_queue.size()));
         end
-        wait_core(RETURN_WINDOW + 4);
+        wait_core(RETURN_LATENCY + 4);
         $display("%s: drained at edge %0d, %0d egress words so far", label, core_edge, egress_count);
     endtask
 
@@ -1012,8 +1055,6 @@ module mod_engine_tb;
     endfunction
 
     function void report_latency();
-        $display("grants checked in %0d slice cycles with candidates, %0d of them with one allowed outcome",
-                 arbitrated_cycles, exact_cycles);
         $display("FIGURE grant_latency_cycles %0d", max_grant_latency);
     endfunction
 
@@ -1438,7 +1479,7 @@ module mod_engine_tb;
         // discard returns from before the reset
         while (return_queue.size() != 0)
             wait_core(10);
-        wait_core(RETURN_WINDOW + 4);
+        wait_core(RETURN_LATENCY + 4);
         for (int pipe = 0; pipe < PIPES; pipe++) begin
             expect_model(pipe + 1, SLICE_CREDIT, "CREDIT");
             expect_model(pipe + 1, SLICE_CONTROL, "CONTROL");
@@ -2178,7 +2219,7 @@ module mod_engine_tb;
         item.pipe = pipe;
         item.cells = 511;
         extra_returns.push_back(item);
-        wait_core(RETURN_WINDOW + 8);
+        wait_core(RETURN_LATENCY + 8);
         expect_register(node, SLICE_CREDIT, 32'd65535, "CREDIT");
         expect_model(node, SLICE_CREDIT_OVERFLOW_COUNT, "CREDIT_OVERFLOW_COUNT");
         adjust_credit(pipe, -65536, 0);
@@ -2198,7 +2239,7 @@ module mod_engine_tb;
             item.cells = 5 + count;
             extra_returns.push_back(item);
         end
-        wait_core(RETURN_WINDOW + 8);
+        wait_core(RETURN_LATENCY + 8);
         expect_model(node, SLICE_RETURN_DISCARD_COUNT, "RETURN_DISCARD_COUNT");
         expect_register(node, SLICE_CREDIT, 32'd0, "CREDIT");
 
@@ -2422,6 +2463,17 @@ module mod_engine_tb;
                 profile[pipe].single_event = 1'b0;
                 wait_core(150);
             end
+
+            // Refill the banks and then let egress take a word every cycle.
+            // The slice pops one descriptor a cycle from alternate banks, and
+            // each returned slot meets the next grant of its bank.
+            $display("run backpressure: pipe %0d at full banks with egress always ready", pipe);
+            profile[pipe].single_event = 1'b1;
+            fill_banks(4'(1 << pipe), 1000);
+            egress_mode = 0;
+            wait_core(200);
+            profile[pipe].single_event = 1'b0;
+            wait_core(200);
             drain("run backpressure");
         end
         check_all_counts("run backpressure");
@@ -2458,6 +2510,8 @@ module mod_engine_tb;
         egress_count = 0;
         arbitrated_cycles = 0;
         exact_cycles = 0;
+        followed_adjust = 0;
+        followed_bubble = 0;
         last_egress_pipe = -1;
         rotation_check = 1'b0;
         rotation_errors = 0;
@@ -2478,6 +2532,8 @@ module mod_engine_tb;
         traffic_random = new(seed);
         egress_random = new(seed + 1000);
         top = new();
+        drain_path = new();
+        slot_command = 1'b0;
         foreach (slices[pipe]) begin
             slices[pipe] = new(pipe);
             traffic_on[pipe] = 1'b0;

@@ -10,16 +10,10 @@ package mod_model_pkg;
     localparam int COPY_LIMIT = 65485;
     localparam int SOJOURN_LIMIT = (1 << 20) - 1;
 
-    // A bank counts as possibly full once this many of its descriptors have
-    // not reached egress. Slots popped but still in the top's pipeline count
-    // as held, so the model only errs towards allowing a refusal.
-    localparam int BANK_FULL_MARGIN = 124;
-
-    // A credit return that transfers at edge t reaches the slice within four
-    // cycles and its credit two cycles later, so the arbiter can first see it
-    // at edge t+4 and sees it for certain from edge t+RETURN_WINDOW.
-    localparam int RETURN_EARLIEST = 4;
-    localparam int RETURN_WINDOW = 7;
+    // A credit return that transfers at edge t is on crd_valid after edge
+    // t+2, sampled by its slice at edge t+3 and in the credit register at
+    // edge t+5, so the grants loaded at edge t+6 are the first to count it.
+    localparam int RETURN_LATENCY = 6;
 
     // slice registers
     localparam bit [15:0] SLICE_ID = 16'h0000;
@@ -209,6 +203,313 @@ package mod_model_pkg;
         longint definite_edge;
     } pending_t;
 
+    // One slice's mirror queue, its two free lists and its part of the drain:
+    // the read and check stages, the output register and skid entry, the two
+    // link stages and the two-entry drain buffer (entries 0 to 2 of link).
+    typedef struct packed {
+        bit [8:0] queue_count;
+        bit read_valid;
+        bit check_valid;
+        bit mq_valid;
+        bit mq_skid;
+        bit [2:0] link_valid;
+        bit [2:0] link_skid;
+        bit [2:0] link_ready;
+        bit [1:0][7:0] free_count;
+        bit [1:0] ready;
+        bit [1:0] ready_before;
+        bit returning;
+        bit return_bank;
+        bit pop_bank;
+        bit [1:0] taking;
+        bit [1:0] appending;
+    } slice_drain_t;
+
+    // The round-robin pick, D1 to D3 and the egress register with its skid
+    // entry, with the pipe of every copy in them.
+    typedef struct packed {
+        slice_drain_t [PIPES-1:0] slice;
+        bit [1:0] last_pick;
+        bit [2:0] stage_valid;
+        bit [2:0][1:0] stage_pipe;
+        bit egress_valid;
+        bit egress_skid;
+        bit advance;
+        bit [1:0] egress_pipe;
+        bit [1:0] skid_pipe;
+        bit bubble_done;
+    } drain_state_t;
+
+    // Track the drain of every slice edge by edge, from the grants and
+    // egr_ready, to know when each bank is ready. A ring access that takes a
+    // drain bubble is answered only after it, but the core cycle of the
+    // bubble follows the clock crossing, so every cycle in its window stays
+    // possible until egress or the grants rule it out.
+    class drain_model;
+        drain_state_t states[$];
+        bit slot_pending;
+        longint slot_deadline;
+        longint current_edge;
+        int unsigned bubble_cycles;
+        int unsigned lost_cycles;
+        int unsigned most_states;
+
+        function new();
+            states.delete();
+            states.push_back(reset_value());
+            slot_pending = 1'b0;
+            slot_deadline = -1;
+            bubble_cycles = 0;
+            lost_cycles = 0;
+            most_states = 1;
+        endfunction
+
+        function drain_state_t reset_value();
+            drain_state_t state;
+            state = '0;
+            state.last_pick = 2'd3;
+            state.bubble_done = 1'b1;
+            for (int pipe = 0; pipe < PIPES; pipe++) begin
+                state.slice[pipe].free_count[0] = 8'd128;
+                state.slice[pipe].free_count[1] = 8'd128;
+            end
+            return state;
+        endfunction
+
+        // Step one two-entry stage with a registered ready.
+        function void step_stage(input bit in_valid, input bit out_ready, inout bit valid, inout bit skid,
+                                 inout bit in_ready, output bit taken, output bit loaded);
+            bit free;
+            bit skid_next;
+            taken = in_valid && in_ready;
+            free = !valid || out_ready;
+            skid_next = free ? 1'b0 : (taken ? 1'b1 : skid);
+            loaded = free && (skid || taken);
+            if (free)
+                valid = skid || taken;
+            skid = skid_next;
+            in_ready = !skid_next;
+        endfunction
+
+        // Work out the state after one edge.
+        function drain_state_t next_state(drain_state_t state, bit egress_ready, bit ring_slot);
+            drain_state_t next;
+            bit pop[PIPES];
+            bit [3:0] head_taken;
+            bit pick_enable;
+            bit pick_valid;
+            bit [1:0] picked;
+            bit d1_advance;
+            bit taken;
+            bit loaded;
+            bit free;
+            bit skid_next;
+            bit [1:0] candidate;
+
+            next = state;
+
+            // pick the first slice after the last pick with a head
+            pick_enable = !ring_slot && (!state.stage_valid[0] || state.advance);
+            pick_valid = 1'b0;
+            picked = state.last_pick;
+            for (int offset = 1; offset <= 4; offset++) begin
+                candidate = state.last_pick + 2'(offset);
+                if (!pick_valid && state.slice[candidate].link_valid[2]) begin
+                    pick_valid = 1'b1;
+                    picked = candidate;
+                end
+            end
+            pick_valid = pick_valid && pick_enable;
+            head_taken = pick_valid ? 4'(1 << picked) : 4'b0;
+
+            for (int pipe = 0; pipe < PIPES; pipe++) begin
+                slice_drain_t lane;
+                slice_drain_t after;
+                bit issue_ready;
+                bit check_load;
+                bit accept;
+                bit main_free;
+                lane = state.slice[pipe];
+                after = lane;
+
+                // pop the queue into the read, check and output stages
+                check_load = !lane.check_valid || !lane.mq_skid;
+                issue_ready = !lane.read_valid || check_load;
+                pop[pipe] = lane.queue_count != 0 && issue_ready;
+                accept = lane.check_valid && !lane.mq_skid;
+                main_free = !lane.mq_valid || lane.link_ready[0];
+                after.queue_count = lane.queue_count + 9'(lane.appending) - 9'(pop[pipe]);
+                if (issue_ready)
+                    after.read_valid = pop[pipe];
+                if (check_load)
+                    after.check_valid = lane.read_valid;
+                if (main_free) begin
+                    after.mq_valid = lane.mq_skid || accept;
+                    after.mq_skid = 1'b0;
+                end else if (accept) begin
+                    after.mq_skid = 1'b1;
+                end
+
+                // move the link stages and the drain buffer
+                step_stage(lane.mq_valid, lane.link_ready[1], after.link_valid[0], after.link_skid[0],
+                           after.link_ready[0], taken, loaded);
+                step_stage(lane.link_valid[0], lane.link_ready[2], after.link_valid[1], after.link_skid[1],
+                           after.link_ready[1], taken, loaded);
+                step_stage(lane.link_valid[1], head_taken[pipe], after.link_valid[2], after.link_skid[2],
+                           after.link_ready[2], taken, loaded);
+
+                // count free slots and set the ready flags
+                after.ready_before = lane.ready;
+                for (int bank = 0; bank < 2; bank++) begin
+                    after.free_count[bank] = lane.free_count[bank] - 8'(lane.taking[bank])
+                                             + 8'(lane.returning && lane.return_bank == 1'(bank));
+                    after.ready[bank] = lane.ready[bank] ? after.free_count[bank] >= 2 : after.free_count[bank] >= 1;
+                end
+                after.returning = pop[pipe];
+                after.return_bank = lane.pop_bank;
+                after.pop_bank = lane.pop_bank ^ pop[pipe];
+                after.appending = 2'($countones(lane.taking));
+                after.taking = '0;
+                next.slice[pipe] = after;
+            end
+
+            // move D1 to D3 and the egress register
+            d1_advance = state.advance && state.stage_valid[0] && !ring_slot;
+            if (pick_enable)
+                next.stage_valid[0] = pick_valid;
+            if (pick_valid)
+                next.stage_pipe[0] = picked;
+            if (state.advance) begin
+                next.stage_valid[1] = d1_advance;
+                next.stage_valid[2] = state.stage_valid[1];
+            end
+            if (d1_advance)
+                next.stage_pipe[1] = state.stage_pipe[0];
+            if (state.advance && state.stage_valid[1])
+                next.stage_pipe[2] = state.stage_pipe[1];
+            if (pick_valid)
+                next.last_pick = picked;
+
+            taken = state.stage_valid[2] && state.advance;
+            free = !state.egress_valid || egress_ready;
+            skid_next = free ? 1'b0 : (taken ? 1'b1 : state.egress_skid);
+            if (free) begin
+                next.egress_valid = state.egress_skid || taken;
+                if (state.egress_skid || taken)
+                    next.egress_pipe = state.egress_skid ? state.skid_pipe : state.stage_pipe[2];
+            end
+            if (taken && !free)
+                next.skid_pipe = state.stage_pipe[2];
+            next.egress_skid = skid_next;
+            next.advance = !skid_next;
+            return next;
+        endfunction
+
+        function void add_state(ref drain_state_t list[$], input drain_state_t state);
+            foreach (list[index])
+                if (list[index] == state)
+                    return;
+            list.push_back(state);
+        endfunction
+
+        // Step every state over one edge. Where a bubble may fall in this
+        // cycle, each state that has not had it yet takes both courses.
+        function void step(longint edge_index, bit in_reset, bit egress_ready);
+            drain_state_t stepped[$];
+            drain_state_t state;
+            current_edge = edge_index;
+            if (slot_pending && slot_deadline >= 0 && edge_index > slot_deadline)
+                slot_pending = 1'b0;
+            foreach (states[index]) begin
+                if (in_reset) begin
+                    add_state(stepped, reset_value());
+                    continue;
+                end
+                add_state(stepped, next_state(states[index], egress_ready, 1'b0));
+                if (slot_pending && !states[index].bubble_done) begin
+                    state = next_state(states[index], egress_ready, 1'b1);
+                    state.bubble_done = 1'b1;
+                    add_state(stepped, state);
+                end
+            end
+            states = stepped;
+            if (slot_pending)
+                bubble_cycles++;
+            if (states.size() > most_states)
+                most_states = states.size();
+        endfunction
+
+        // Keep the states that show what the egress pins show. Returns 0 if
+        // none does, and then keeps them all.
+        function bit observe_egress(bit valid, bit [1:0] pipe);
+            drain_state_t kept[$];
+            foreach (states[index])
+                if (states[index].egress_valid == valid && (!valid || states[index].egress_pipe == pipe))
+                    kept.push_back(states[index]);
+            if (kept.size() == 0) begin
+                lost_cycles++;
+                return 1'b0;
+            end
+            states = kept;
+            return 1'b1;
+        endfunction
+
+        // list the ready flags of one slice that the states hold possible
+        function void ready_options(int pipe, ref bit [1:0] options[$]);
+            bit seen[4];
+            options.delete();
+            seen = '{0, 0, 0, 0};
+            foreach (states[index]) begin
+                if (!seen[states[index].slice[pipe].ready_before]) begin
+                    seen[states[index].slice[pipe].ready_before] = 1'b1;
+                    options.push_back(states[index].slice[pipe].ready_before);
+                end
+            end
+        endfunction
+
+        // keep the states whose ready flags allow the grants seen, and note them
+        function void commit(int pipe, bit [3:0] fits, bit [1:0] banks);
+            drain_state_t kept[$];
+            foreach (states[index]) begin
+                if (!fits[states[index].slice[pipe].ready_before])
+                    continue;
+                states[index].slice[pipe].taking = banks;
+                kept.push_back(states[index]);
+            end
+            if (kept.size() != 0)
+                states = kept;
+        endfunction
+
+        // A command that takes a bubble has transferred on the ring.
+        function void start_slot();
+            foreach (states[index])
+                states[index].bubble_done = 1'b0;
+            slot_pending = 1'b1;
+            slot_deadline = -1;
+        endfunction
+
+        // The command was answered: with its bubble, or without one when it
+        // ended in error status.
+        function void end_slot(bit executed);
+            drain_state_t kept[$];
+            foreach (states[index])
+                if (states[index].bubble_done == executed)
+                    kept.push_back(states[index]);
+            if (kept.size() != 0)
+                states = kept;
+            foreach (states[index])
+                states[index].bubble_done = 1'b1;
+            slot_pending = 1'b0;
+        endfunction
+
+        // A ring reset dropped the command. A core side that had started it
+        // still finishes it, so its bubble stays possible for a while.
+        function void drop_slot(longint last_edge);
+            if (slot_pending)
+                slot_deadline = last_edge;
+        endfunction
+    endclass
+
     // One capture slice, edge by edge
     class slice_model;
         int pipe;
@@ -222,7 +523,8 @@ package mod_model_pkg;
         pending_t pending[$];
         int pointer;
         int next_bank;
-        int outstanding[2];
+        bit [1:0] granted_banks;
+        bit [3:0] ready_fits;
 
         bit [63:0] threshold_word[256];
         bit threshold_known[256];
@@ -240,6 +542,9 @@ package mod_model_pkg;
         int option_adjusts[$];
         bit [5:0] allowed_mask[$];
         int allowed_option[$];
+        bit [1:0] allowed_ready[$];
+        bit adjust_choice;
+        bit bubble_choice;
 
         bit [15:0] ecc_inject;
         bit [127:0] last_raw;
@@ -277,8 +582,7 @@ package mod_model_pkg;
             pending.delete();
             pointer = 0;
             next_bank = 0;
-            outstanding[0] = 0;
-            outstanding[1] = 0;
+            granted_banks = '0;
             foreach (slot_valid[index])
                 slot_valid[index] = 1'b0;
             ecc_inject = '0;
@@ -410,10 +714,6 @@ package mod_model_pkg;
             end
         endfunction
 
-        function bit bank_may_be_full(int bank);
-            return outstanding[bank] >= BANK_FULL_MARGIN;
-        endfunction
-
         // pick up to two in rotating order
         function void pick(int credit_value, ref int order[$]);
             int remaining;
@@ -443,8 +743,9 @@ package mod_model_pkg;
         endfunction
 
         // List the credit values that the arbiter may see while items are
-        // pending. Returns reach the credit in order, so only their prefixes
-        // count, and each pending adjustment may or may not have been applied.
+        // pending. Each pending adjustment may or may not have been applied.
+        // Returns are settled at their exact edge, so none is left here but
+        // one that is not due yet, which does not count.
         function void credit_options();
             int return_sums[$];
             int adjust_sums[$];
@@ -484,9 +785,10 @@ package mod_model_pkg;
             end
         endfunction
 
-        function void add_outcome(bit [5:0] mask, int option);
+        function void add_outcome(bit [5:0] mask, int option, bit [1:0] ready);
             allowed_mask.push_back(mask);
             allowed_option.push_back(option);
+            allowed_ready.push_back(ready);
             add_allowed(mask);
         endfunction
 
@@ -557,16 +859,20 @@ package mod_model_pkg;
         endfunction
 
         // Step one clock edge. This fills allowed with the grant masks that may
-        // appear on adm_grant after the edge.
+        // appear on adm_grant after the edge, for each pair of bank ready
+        // flags (bank 1 in bit 1) that the drain model still holds possible.
         function void step(longint edge_index, bit in_reset, bit [3:0] adm_valid, bit [383:0] adm_verdict,
-                           bit [1:0] deq_valid, bit [179:0] deq_record, bit [39:0] deq_time);
+                           bit [1:0] deq_valid, bit [179:0] deq_record, bit [39:0] deq_time,
+                           bit [1:0] ready_options[$]);
             int slot;
             int order[$];
             bit [5:0] mask;
+            bit [5:0] first_mask;
 
             allowed.delete();
             allowed_mask.delete();
             allowed_option.delete();
+            allowed_ready.delete();
             arbitrated.delete();
             if (in_reset) begin
                 reset_state();
@@ -580,20 +886,29 @@ package mod_model_pkg;
             if (edge_index >= 3 && slot_valid[slot] && slot_edge[slot] == edge_index - 3)
                 arbitrated = slot_candidates[slot];
 
+            // A grant whose bank is not ready is refused with every later one.
+            adjust_choice = 1'b0;
+            bubble_choice = 1'b0;
             if (arbitrated.size() == 0) begin
                 allowed.push_back(6'b0);
             end else begin
                 credit_options();
                 foreach (option_value[index]) begin
                     pick(option_value[index], order);
-                    mask = '0;
-                    foreach (order[position])
-                        mask[order[position]] = 1'b1;
-                    add_outcome(mask, index);
-                    if (order.size() >= 1 && bank_may_be_full(next_bank))
-                        add_outcome(6'b0, index);
-                    if (order.size() == 2 && bank_may_be_full(1 - next_bank))
-                        add_outcome(6'(1 << order[0]), index);
+                    foreach (ready_options[pair]) begin
+                        mask = '0;
+                        if (order.size() >= 1 && ready_options[pair][next_bank])
+                            mask[order[0]] = 1'b1;
+                        if (order.size() == 2 && ready_options[pair][next_bank] && ready_options[pair][1 - next_bank])
+                            mask[order[1]] = 1'b1;
+                        add_outcome(mask, index, ready_options[pair]);
+                        if (pair == 0)
+                            first_mask = mask;
+                        else if (mask != first_mask)
+                            bubble_choice = 1'b1;
+                        if (index != 0 && pair == 0 && mask != allowed_mask[0])
+                            adjust_choice = 1'b1;
+                    end
                 end
             end
 
@@ -607,12 +922,18 @@ package mod_model_pkg;
             return 1'b0;
         endfunction
 
-        // commit the grants seen on the pins
+        // Commit the grants seen on the pins, and note the ready flags that
+        // allow them and the banks that they take.
         function void commit(bit [5:0] observed, longint edge_index);
             int lane;
             int granted;
             descriptor_t entry;
             learn_pending(observed);
+            ready_fits = (arbitrated.size() == 0) ? 4'hF : 4'h0;
+            foreach (allowed_mask[index])
+                if (allowed_mask[index] == observed)
+                    ready_fits[allowed_ready[index]] = 1'b1;
+            granted_banks = '0;
             granted = 0;
             for (int offset = 0; offset < LANES; offset++) begin
                 lane = (pointer + offset) % LANES;
@@ -629,8 +950,8 @@ package mod_model_pkg;
                     entry.cells = arbitrated[index].cells;
                     entry.grant_edge = edge_index;
                     credit -= entry.cells;
+                    granted_banks[next_bank] = 1'b1;
                     next_bank = 1 - next_bank;
-                    outstanding[entry.bank]++;
                     expected.push_back(entry);
                     granted++;
                 end
@@ -658,8 +979,8 @@ package mod_model_pkg;
             item.cells = cells;
             item.is_adjust = 1'b0;
             item.id = 0;
-            item.earliest_edge = edge_index + RETURN_EARLIEST;
-            item.definite_edge = edge_index + RETURN_WINDOW;
+            item.earliest_edge = edge_index + RETURN_LATENCY;
+            item.definite_edge = edge_index + RETURN_LATENCY;
             pending.push_back(item);
         endfunction
 
@@ -702,7 +1023,6 @@ package mod_model_pkg;
             if (expected.size() == 0)
                 return 1'b0;
             entry = expected.pop_front();
-            outstanding[entry.bank]--;
             offered = secded_decode(entry.stored);
             if (offered[120])
                 corrected_count++;
