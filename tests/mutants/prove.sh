@@ -107,8 +107,14 @@ for name in "${names[@]}"; do
     mkdir -p "$kept/$name"
     cp "$work/proof/job.yaml" "$kept/$name/job.yaml" 2>/dev/null || true
     diff -ru rtl "$work/rtl" > "$kept/$name/change.diff" || true
-    grep -h "Verdict:" "$work/proof/run.log" > "$kept/$name/verdict.txt" 2>/dev/null \
-        || echo "no verdict, exit $status" > "$kept/$name/verdict.txt"
+    case "$status" in
+        0) verdict="equivalent" ;;
+        1) verdict="not equivalent" ;;
+        2) verdict="no answer within the budget" ;;
+        *) verdict="no verdict" ;;
+    esac
+    echo "$name: $verdict, exit $status, $(grep -ho 'after [0-9]* s' "$work/prove.log" | tail -n 1)" \
+        > "$kept/$name/verdict.txt"
 
     # Only exit 0 proves a mutant, and a bad case must end in exit 1
     if [ "$expect" -eq 0 ] && [ "$status" -eq 0 ]; then
