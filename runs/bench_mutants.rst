@@ -284,5 +284,12 @@ Not run
 Gate simulation was not run here, because this build folder holds no
 netlists. The drain model starts from its reset value at the edges that the
 bench counts as reset and judges egress only from the fifth of them, as the
-rest of the bench does. The proofs keep their job files beside the scripts,
-which therefore hold the checker's options.
+rest of the bench does. As a stand-in, the sign-off bench binary of
+``build/bench-top`` ran all 11 runs on the RTL from all ones and from three
+random starts (Verilator's reset values 1 and 2 with seeds 1 to 3, logs in
+``build/randstart``): all 44 end with ``BENCH PASS``.
+
+The proofs of mutants 3, 92 and 101 were given 1,500 s each; a larger budget
+was not tried, because the checker reported that it found no relation between
+the registers rather than a search cut short. The proofs keep their job files
+beside the scripts, which therefore hold the checker's options.
