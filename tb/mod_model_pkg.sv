@@ -249,7 +249,6 @@ package mod_model_pkg;
         drain_state_t states[$];
         bit slot_pending;
         longint slot_deadline;
-        longint current_edge;
         int unsigned bubble_cycles;
         int unsigned lost_cycles;
         int unsigned most_states;
@@ -278,13 +277,13 @@ package mod_model_pkg;
 
         // Step one two-entry stage with a registered ready.
         function void step_stage(input bit in_valid, input bit out_ready, inout bit valid, inout bit skid,
-                                 inout bit in_ready, output bit taken, output bit loaded);
+                                 inout bit in_ready);
             bit free;
             bit skid_next;
+            bit taken;
             taken = in_valid && in_ready;
             free = !valid || out_ready;
             skid_next = free ? 1'b0 : (taken ? 1'b1 : skid);
-            loaded = free && (skid || taken);
             if (free)
                 valid = skid || taken;
             skid = skid_next;
@@ -301,7 +300,6 @@ package mod_model_pkg;
             bit [1:0] picked;
             bit d1_advance;
             bit taken;
-            bit loaded;
             bit free;
             bit skid_next;
             bit [1:0] candidate;
@@ -352,11 +350,11 @@ package mod_model_pkg;
 
                 // move the link stages and the drain buffer
                 step_stage(lane.mq_valid, lane.link_ready[1], after.link_valid[0], after.link_skid[0],
-                           after.link_ready[0], taken, loaded);
+                           after.link_ready[0]);
                 step_stage(lane.link_valid[0], lane.link_ready[2], after.link_valid[1], after.link_skid[1],
-                           after.link_ready[1], taken, loaded);
+                           after.link_ready[1]);
                 step_stage(lane.link_valid[1], head_taken[pipe], after.link_valid[2], after.link_skid[2],
-                           after.link_ready[2], taken, loaded);
+                           after.link_ready[2]);
 
                 // count free slots and set the ready flags
                 after.ready_before = lane.ready;
@@ -417,7 +415,6 @@ package mod_model_pkg;
         function void step(longint edge_index, bit in_reset, bit egress_ready);
             drain_state_t stepped[$];
             drain_state_t state;
-            current_edge = edge_index;
             if (slot_pending && slot_deadline >= 0 && edge_index > slot_deadline)
                 slot_pending = 1'b0;
             foreach (states[index]) begin
