@@ -154,7 +154,8 @@ bank's ready flag exactly, so a refusal for a full bank is predicted rather
 than allowed, and ``egr_valid`` and the pipe of each egress word are checked
 every cycle. A top ring access that takes a drain bubble branches the model
 into every cycle of its window, and egress and the grants prune the branches;
-no run needed more than seven at once.
+no run needed more than seven at once. An access that is answered without
+error must have had its bubble in one of them.
 
 The model followed the pins in these slice cycles with candidates, before
 (the bench of commit c74805e, whose runs printed the cycles with candidates and
@@ -237,6 +238,9 @@ Each new check was seen to fail on a bad model (``tests/mutants/model_cases.sh``
    * - two-entry stages that never fill their skid entry
      - random, seed 1
      - ``egr_valid 1 (pipe 1) after edge 9456 is not what the drain model allows``
+   * - a drain bubble that never falls
+     - counters
+     - ``top access to 023f answered, yet the drain model saw no cycle for its bubble``
 
 The sign-off command's bench and coverage checks pass on both levels with the
 bench of this branch (``signoff run signoff/mod_engine.toml --only

@@ -787,8 +787,9 @@ module mod_engine_tb;
                 waited++;
             end
             ring_outstanding = 1'b0;
-            if (slot_command && ring_response_seen)
-                drain_path.end_slot(ring_response[53] !== 1'b1);
+            if (slot_command && ring_response_seen && !drain_path.end_slot(ring_response[53] !== 1'b1))
+                fail($sformatf("top access to %h answered, yet the drain model saw no cycle for its bubble",
+                               host_address));
             else if (slot_command)
                 drain_path.drop_slot(core_edge + SLOT_SETTLE);
             if (!ring_response_seen) begin

@@ -485,18 +485,25 @@ package mod_model_pkg;
             slot_deadline = -1;
         endfunction
 
-        // The command was answered: with its bubble, or without one when it
-        // ended in error status.
-        function void end_slot(bit executed);
+        // The command was answered. One that executed has had its bubble, so
+        // this returns 0 if no state has. One that ended in error status,
+        // met by a core reset, keeps every state.
+        function bit end_slot(bit executed);
             drain_state_t kept[$];
-            foreach (states[index])
-                if (states[index].bubble_done == executed)
-                    kept.push_back(states[index]);
-            if (kept.size() != 0)
-                states = kept;
+            bit matched;
+            matched = 1'b1;
+            if (executed) begin
+                foreach (states[index])
+                    if (states[index].bubble_done)
+                        kept.push_back(states[index]);
+                matched = kept.size() != 0;
+                if (matched)
+                    states = kept;
+            end
             foreach (states[index])
                 states[index].bubble_done = 1'b1;
             slot_pending = 1'b0;
+            return matched;
         endfunction
 
         // A ring reset dropped the command. A core side that had started it

@@ -3,6 +3,8 @@
 set -euo pipefail
 
 out=${1:-build/model-cases}
+shift || true
+only=("$@")
 mkdir -p "$out"
 
 # Each case: a name, the model text it replaces and the text it puts in, the
@@ -12,12 +14,16 @@ cases=(
     "return-late|localparam int RETURN_LATENCY = 6;|localparam int RETURN_LATENCY = 7;|+test=arbiter|adm_grant"
     "ready-without-caution|after.ready[bank] = lane.ready[bank] ? after.free_count[bank] >= 2 : after.free_count[bank] >= 1;|after.ready[bank] = after.free_count[bank] >= 1;|+test=backpressure|adm_grant"
     "stage-without-skid|skid_next = free ? 1'b0 : (taken ? 1'b1 : skid);|skid_next = 1'b0;|+test=random +seed=1|drain model"
+    "bubble-never-taken|if (slot_pending && !states[index].bubble_done) begin|if (1'b0) begin|+test=counters|no cycle for its bubble"
 )
 
 summary=()
 failed=0
 for entry in "${cases[@]}"; do
     IFS='|' read -r name old new run expect <<< "$entry"
+    if [ ${#only[@]} -gt 0 ] && [[ ! " ${only[*]} " =~ " $name " ]]; then
+        continue
+    fi
     work=$out/$name
     rm -rf "$work"
     mkdir -p "$work/tb"
@@ -53,5 +59,5 @@ PY
     fi
 done
 printf 'model_cases: %s\n' "${summary[@]}"
-echo "$(( ${#cases[@]} - failed )) passed, $failed failed"
+echo "$(( ${#summary[@]} - failed )) passed, $failed failed"
 [ "$failed" -eq 0 ]
