@@ -44,7 +44,7 @@ it.
    * - top, control 101
      - on a take, bank 1's first prefetch entry of ``u_slice1`` always takes
        the second entry, even when that is not valid
-     - survivor: no answer after 1,415 s
+     - survivor: no answer after 1,415 s, nor after 6,734 s
 
 Mutant 7 changes ``adjust_sum`` by two, and its only use is the range check
 against -65,536 and 65,535. Both bounds are multiples of four, so no sum
@@ -293,7 +293,8 @@ rest of the bench does. As a stand-in, the sign-off bench binary of
 random starts (Verilator's reset values 1 and 2 with seeds 1 to 3, logs in
 ``build/randstart``): all 44 end with ``BENCH PASS``.
 
-The proofs of mutants 3, 92 and 101 were given 1,500 s each; a larger budget
-was not tried, because the checker reported that it found no relation between
-the registers rather than a search cut short. The proofs keep their job files
-beside the scripts, which therefore hold the checker's options.
+The proofs of mutants 3 and 92 were given 1,500 s each. Mutant 101 was given
+1,500 s and then 7,200 s, and both times the checker used up its budget
+without finding a relation between the registers of the two designs. The
+proofs keep their job files beside the scripts, which therefore hold the
+checker's options; the job kept for mutant 101 is that of the longer run.
