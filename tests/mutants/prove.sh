@@ -25,6 +25,7 @@ export THREADS=${THREADS:-4}
 macro_lib=$PLATFORM_DIR/lib/NLDM/fakeregfile_128x64.lib
 equiv_rtl=${EQUIV_RTL:-$(sed -n 's/^EQUIV_RTL = //p' tools/tools.mk)}
 kept=tests/mutants/proof
+jobs=tools/logs/mutants
 
 # The level of each proof. The free lists are proved with the arbiter that
 # alone grants into them. Both levels take a macro wrapper that passes each
@@ -105,7 +106,8 @@ for name in "${names[@]}"; do
 
     # keep the job and the verdict beside the scripts
     mkdir -p "$kept/$name"
-    cp "$work/proof/job.yaml" "$kept/$name/job.yaml" 2>/dev/null || true
+    mkdir -p "$jobs/$name"
+    cp "$work/proof/job.yaml" "$jobs/$name/job.yaml" 2>/dev/null || true
     diff -ru rtl "$work/rtl" > "$kept/$name/change.diff" || true
     case "$status" in
         0) verdict="equivalent" ;;
