@@ -126,3 +126,47 @@ hand.
      - clean
      - 53,517 placed
      - 99,717 die
+   * - r07
+     - grid trials on r06's netlists
+     - mod_engine
+     - power and drop checks of six layouts
+     - +13.8 to +41.3 / +55.4 to +82.9 (flow)
+     - 0
+     - +10.2 to +11.4 (flow)
+     - 0
+     - 0 router violations
+     - as r06
+     - 99,717 die
+   * - r07
+     - grid trials
+     - mod_slice
+     - power and drop checks of four layouts
+     - +36.2 to +49.4 (flow)
+     - 0
+     - +6.8 to +10.3 (flow)
+     - 0
+     - 0 to 48 router violations
+     - as r05
+     - 15,590 die
+   * - r08
+     - 12bbed5, from an empty build folder
+     - mod_slice
+     - whole sign-off run
+     - +46.6 / +88.1
+     - 0
+     - +10.4
+     - 0
+     - clean
+     - 43,843 placed
+     - 15,590 die
+   * - r08
+     - 1c4b032
+     - mod_engine
+     - whole sign-off run, cut off by a machine stop (no verdict)
+     - +19.7 / +61.3 (flow)
+     - 0
+     - +10.1 (flow)
+     - 0
+     - clean
+     - not read
+     - 99,717 die
