@@ -178,10 +178,10 @@ foreach clock [all_clocks] {
 # The port budgets refer to the register nearest the mean clock arrival, which the repairs can change,
 # so the constraints are read again and hold is repaired once more against the new reference.
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $early_hold_margin
+repair_early_hold $early_hold_margin
 read_constraints
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $early_hold_margin
+repair_early_hold $early_hold_margin
 detailed_placement
 check_placement -verbose
 

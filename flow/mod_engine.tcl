@@ -60,6 +60,11 @@ set hold_margin 10
 # Hold is repaired to 0 ps on estimated wires and to the full margin on extracted ones, because the
 # estimates clock the slices tens of ps early and padding against them costs setup at the grant outputs
 set early_hold_margin 0
+
+# The grant outputs leave the slices' port registers through the top alone. On estimated wires their hold
+# read 35 to 40 ps worse than on extracted ones, and its padding took the 960 MHz reserve of the grant
+# path class below 55 ps, so their hold is repaired on extracted wires alone
+set late_hold_ports {adm*_grant*}
 set block_clock_buffer BUFx4_ASAP7_75t_L
 set block_clock_step 15
 

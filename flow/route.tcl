@@ -18,10 +18,10 @@ global_route -congestion_report_file $build/route_congestion.rpt
 global_route -start_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $early_hold_margin
+repair_early_hold $early_hold_margin
 read_constraints
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin $early_hold_margin
+repair_early_hold $early_hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/route_congestion.rpt
 estimate_parasitics -global_routing

@@ -109,6 +109,38 @@ proc report_stage_timing {stage corners} {
     }
 }
 
+# Repair hold on estimated wires. The nets between the ports that late_hold_ports names and the registers
+# that drive them are left alone, since their hold is repaired on extracted wires alone.
+proc repair_early_hold {margin} {
+    global late_hold_ports
+    set nets {}
+    if {[info exists late_hold_ports]} {
+        foreach port [get_ports $late_hold_ports] {
+            set net [get_nets -of_objects $port]
+            while {[llength $net]} {
+                lappend nets $net
+                set drivers [get_pins -of_objects $net -filter "direction == output"]
+                if {[llength $drivers] != 1} {
+                    break
+                }
+                set inst [get_cells -of_objects $drivers]
+                if {![string match BUF* [get_property [get_lib_cells -of_objects $inst] name]]} {
+                    break
+                }
+                set net [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == input"]]
+            }
+        }
+    }
+    if {[llength $nets]} {
+        set_dont_touch $nets
+    }
+    repair_timing -hold -hold_margin $margin
+    if {[llength $nets]} {
+        unset_dont_touch $nets
+    }
+    puts "hold: [llength $nets] nets of late-hold ports left to the repair on extracted wires"
+}
+
 # Save this stage
 proc save_stage {name} {
     global build stage_start
