@@ -231,3 +231,58 @@ resized 486 (0.89%). The SLVT share stays at 2.0% (slice) and 4.1% (top) by
 count. The "after" figures come from the round's own extraction; the
 revision's whole sign-off runs (``make signoff-raise``), which would time it
 on sign-off's parasitics, were not run on this base.
+
+On the base of run r09
+----------------------
+
+Commit 0031399 repairs the grant outputs' hold on extracted wires alone, so
+the top's base layout changed again; the slice's is that of r05, byte for
+byte. The rounds ran on the base layouts of r09 built from an empty build
+folder in a second clone at the same commit (the two layouts compare equal to
+r09's, byte for byte), with the parasitics of sign-off's parasitics check on
+them, at 8 threads. The grant outputs now keep +48.0 ps at 1.000 ns on
+sign-off's parasitics, so neither round had a setup path to mend.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, round
+     - Setup WNS before / after (ps)
+     - Setup TNS
+     - Hold WNS before / after (ps)
+     - Added / moved / resized
+     - Equivalence
+     - Paths
+   * - mod_slice, 1
+     - +46.8 / +47.1
+     - 0 / 0
+     - +10.4 / +10.4
+     - 0 / 0 / 0
+     - EQUIVALENT, 10 s
+     - none under the margins
+   * - mod_engine, 1
+     - +48.0 / +42.8
+     - 0 / 0
+     - +9.8 / +10.2
+     - 1 / 0 / 0
+     - EQUIVALENT, 7 s
+     - hold at the scan input of ``u_link2_first.out_data[24]`` (+9.8 ps)
+       mended by one hold buffer; after the round the worst setup path is
+       ``u_header_builder.d3_header[368]`` to
+       ``u_egress_output.egr_data[446]``, +42.8 ps on the round's own
+       extraction, against +48.0 ps for ``u_slice2`` to ``adm2_grant[4]``
+       before it on sign-off's
+
+Lines from the top's round log::
+
+    round round1 before: setup WNS 48.0 ps, TNS 0.0 ps at SS; hold WNS 9.8 ps at FF, 31.6 ps at SS
+    round round1: 1 added, 0 removed, 0 resized, 0 threshold swaps, 0 moved, 6 nets to route
+    round round1: 0 routing violations left, 0 nets over the antenna ratio
+    round round1 after: setup WNS 42.8 ps, TNS 0.0 ps at SS; hold WNS 10.2 ps at FF, 32.4 ps at SS
+
+The cells added or moved are 0 of 43,849 (slice) and 1 of 55,170 (top)
+instances, taps and fill left out. The SLVT share is 2.0% (slice) and 3.5%
+(top) by count. The slice's revision is its base layout unchanged, and its
+``final.def`` equals the base's; the consequence for sign-off's frozen check
+is in ``signoff/pending``. The whole sign-off runs of the revision on this
+base are run r10.
