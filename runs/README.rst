@@ -170,3 +170,47 @@ hand.
      - clean
      - not read
      - 99,717 die
+   * - r09
+     - 0031399, from an empty build folder
+     - mod_slice
+     - whole sign-off run, SIGNOFF PASS
+     - +46.6 / +88.1
+     - 0
+     - +10.4
+     - 0
+     - clean
+     - 43,843 placed
+     - 15,590 die
+   * - r09
+     - 0031399, from an empty build folder
+     - mod_engine
+     - whole sign-off run, SIGNOFF OPEN (drop)
+     - +37.5 / +76.8
+     - 0
+     - +9.8
+     - 0
+     - clean
+     - 55,162 placed
+     - 99,717 die
+   * - r10
+     - 0031399, ECO round 1 on r09
+     - mod_slice
+     - revision's whole sign-off run, see the record
+     - +46.5 (sign-off) / none
+     - 0
+     - +10.4
+     - 0
+     - clean
+     - 43,843 placed
+     - 15,590 die
+   * - r10
+     - 0031399, ECO round 1 on r09
+     - mod_engine
+     - revision's whole sign-off run, see the record
+     - +35.2 (sign-off) / none
+     - 0
+     - +10.0
+     - 0
+     - clean
+     - 55,163 placed
+     - 99,717 die
