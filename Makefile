@@ -317,20 +317,27 @@ flat-timing:
 
 .PHONY: flat-timing
 
-# Sign-off of both levels, slice first because the top's run reads the slice's verdict, then the own checks.
+# Sign-off of both levels of the base, slice first because the top's run reads the slice's verdict, then the
+# own checks; then the ECO rounds on the base and the sign-off of the 1.0 GHz revision (signoff-raise).
 # A failing level or check does not stop the rest; the target fails at the end.
 SIGNOFF_CORES ?= 8
 SIGNOFF_ARGS ?=
 
-signoff: layout
+signoff-base: layout
 	@status=0; \
 	for level in $(slice) $(top); do \
 	    signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) --out $(BUILD_ROOT)/$$level/signoff-full $(SIGNOFF_ARGS) || status=1; \
 	done; \
 	$(MAKE) -k flat-timing verify ir-top check NETLIST_STAGE=final || status=1; \
+	echo "signoff-base: done, status $$status"; exit $$status
+
+signoff:
+	@status=0; \
+	$(MAKE) signoff-base || status=1; \
+	$(MAKE) signoff-raise || status=1; \
 	echo "signoff: done, status $$status"; exit $$status
 
-.PHONY: signoff
+.PHONY: signoff-base signoff
 
 # Hand-off views
 include flow/views.mk

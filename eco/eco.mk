@@ -146,7 +146,7 @@ signoff-raise: eco
 	@status=0; \
 	for level in $(slice) $(top); do \
 	    signoff run signoff/$${level}_raise.toml -D build_root=$(BUILD_ROOT) -D revision=raise -j $(SIGNOFF_CORES) \
-	        --out $(BUILD_ROOT)/$$level/raise/signoff-full --record $(SIGNOFF_ARGS) || status=1; \
+	        --out $(BUILD_ROOT)/$$level/raise/signoff-full $(SIGNOFF_ARGS) || status=1; \
 	done; \
 	$(MAKE) -k eco-flat-timing eco-equiv eco-touched eco-vt-share ir-top-cells \
 	    IR_RUN=$(call raise_dir,$(top))/signoff-full || status=1; \
