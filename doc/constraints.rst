@@ -414,5 +414,5 @@ stitched.
 
 The early check passes at both levels on the placed designs of the current
 RTL, with the slice's views in place at the top. The whole sign-off runs of
-both routed levels (runs r05 and r06) passed every timing, clock, crossing
-and constraint check on these files.
+both routed levels (run r09) and of the 1.0 GHz revision (run r10) passed
+every timing, clock, crossing and constraint check on these files.

@@ -69,7 +69,8 @@ First review
      - Sources along the M9 straps across each 16 um pad, shares of 0.4% in
        the slice and 1.6% at the top, wider M8 and M9 straps over the top's
        macros.
-     - sign-off ``ir`` at both levels (not yet run)
+     - sign-off ``ir`` at both levels: the slice meets 0.4% (run r09), the
+       top misses 1.6% at the slices' lumped nodes (``signoff/pending``)
    * - R7
      - With ``egr_ready`` low, a waiting copy's template word lives only on
        the macro outputs, and a ring read of another session changes it.

@@ -11,11 +11,12 @@ Liberty views or flat with its netlists and parasitics.
 
 .. note::
 
-   Pin positions, insertion delays, chain lengths and strap positions below
-   were measured on the base layouts of runs r05 (slice) and r06 (top), by
-   ``make views-base`` and in the layout logs of those runs.
-   They will be measured again when the base is rebuilt. Figures that name a
-   run come from that run's records.
+   Insertion delays, pin loads, chain lengths and strap positions below were
+   measured on the base layouts of run r09 (commit 0031399, both levels from
+   an empty build folder), by ``make views-base`` and in the layout and
+   sign-off logs of that run; pin positions are the floorplan's, unchanged
+   since run r05. Figures of the raise revision come from run r10. Figures
+   that name a run come from that run's records.
 
 Hand-off views
 --------------
@@ -25,8 +26,8 @@ Hand-off views
 ``raise``. ``make views-base`` and ``make views-raise`` build one revision.
 Every view is a stamped stage, and a check at the end of each level reads
 every view back. The raise revision needs its layouts and sign-off runs from
-the ECO rounds. Until they exist, ``make views-raise`` stops and names each
-missing file.
+the ECO rounds and from the revision's sign-off runs (run r10). Where those
+are missing, ``make views-raise`` stops and names each missing file.
 
 .. list-table::
    :header-rows: 1
@@ -127,12 +128,12 @@ Clocks
      - 1041.6 ps (base), 1000 ps (raise)
      - 10,000 ps
      - 30 ps, 8 ps
-     - 9.8 fF
+     - 12.1 fF
    * - ``clk_ring``
      - 5,000 ps, asynchronous to ``clk_core``
      - 10,000 ps
      - 30 ps, 8 ps
-     - 12.5 fF
+     - 12.0 fF
 
 Both levels were signed off with this uncertainty, so clock jitter at the
 engine's pins must stay within it. Cells and nets are derated by 5% early and
@@ -159,30 +160,31 @@ therefore approximate.
      - FF (ps)
    * - ``clk_core``
      - egress and credit returns, the top's own (1,297)
-     - 425.2 (409.4 to 428.6)
-     - 325.1
-     - 268.3
+     - 420.3 (400.9 to 427.5)
+     - 323.1
+     - 267.2
    * - ``clk_core``
-     - admission, dequeue and grants, in the slices (616 a slice)
-     - about 400 (217 + 182)
-     - about 311
-     - about 261
+     - admission, dequeue and grants, in the slices (750 a slice)
+     - about 380 to 407 (197 to 224 + 183)
+     - about 296 to 315
+     - about 249 to 263
    * - ``clk_ring``
      - the top's ring node (109)
-     - 377.1
-     - 298.3
-     - 251.9
+     - 359.3
+     - 284.5
+     - 240.7
    * - ``clk_ring``
      - ``u_slice3``'s ring outputs
-     - about 364 (295 + 69)
-     - about 292
-     - about 250
+     - about 352 (283 + 69)
+     - about 282
+     - about 240
 
 The Liberty views give the whole tree at the least input slew: ``clk_core``
-from 389.1 to 440.6 ps at SS (301.3 to 339.5 at TT, 251.9 to 285.6 at FF)
-and ``clk_ring`` from 361.7 to 384.0 ps at SS. Sign-off measured the spread
-over the port registers as 12.0 ps at the top (run r06) and 8.0 ps in the
-slice (run r05), against a limit of 52 ps.
+at 444.1 ps at SS (342.6 at TT, 285.5 at FF) for the engine and 206.7 ps at
+SS (160.6 at TT, 135.1 at FF) for the slice. Sign-off measured the spread
+over the port registers as 19.5 ps at the top and 8.0 ps in the slice (run
+r09), against a limit of 52 ps. The raise revision has the same tree, and its
+sign-off run (r10) read the same spread at the top.
 
 Resets
 ------
@@ -241,14 +243,15 @@ full height of the die from y = 1.07 to 445.51 um. The supply is 0.7 V at TT
 
 The M8 straps below run across the die with the same width and pitch. Each slice
 is also fed on its centre column by an M7 pair, VDD at x = 92.62 um and VSS at
-x = 94.81 um, 2.0 um wide.
+x = 94.81 um, 0.544 um wide (M7's width rule allows at most 0.64 um).
 The drop analysis fed each bump as three points along the M9 strap of its
 rail under a 16 um pad, at the pad centre and 6 um either side (sign-off's
 ``power.sources`` of the top). Bumps sparser than this, or off these straps,
 need the drop analysed again.
 
-The engine draws 273.3 mW at TT on the workload (run r06), about 390 mA, of
-which each slice draws 56.2 mW (run r05). Its share of the 2% static drop per
+The engine draws 273.3 mW at TT on the workload at 960 MHz (run r09), about
+390 mA, of which each slice draws 56.2 mW; at 1.0 GHz it draws 281.2 mW, each
+slice 57.8 mW (run r10). Its share of the 2% static drop per
 rail is 1.6% at the top and 0.4% in the slice.
 
 .. list-table::
@@ -261,19 +264,26 @@ rail is 1.6% at the top and 0.4% in the slice.
      - Run
    * - inside the slice
      - 0.4%
-     - 0.377%
-     - 0.375%
-     - r05
+     - 0.377% (0.388% at 1.0 GHz)
+     - 0.375% (0.385%)
+     - r09 (r10)
    * - the top's own cells and macros
      - 1.6%
-     - 1.33%
-     - 1.57%
-     - r06, ``make ir-top-cells``
-   * - sign-off's check of the top
+     - 1.088% (1.119%)
+     - 1.378% (1.421%)
+     - r09 (r10), ``make ir-top-cells``
+   * - the top's ends of the vias onto the slices' pin straps, with the
+       slices' current spread over their pins
      - 1.6%
-     - 7.21%
-     - 7.08%
-     - r06, open (see below)
+     - 0.539%
+     - 0.971%
+     - r09, ``make ir-top-landing``
+   * - sign-off's check of the top, each slice's current at one node of each
+       pin strap
+     - 1.6%
+     - 2.345% (2.413%)
+     - 3.229% (3.323%)
+     - r09 (r10), open (see below)
 
 Scan
 ----
@@ -309,7 +319,8 @@ run at 10 ns (100 MHz). ``scan_en`` must be 0 in ``func``.
 Each ``scan_out`` bit has the number of its ``scan_in`` bit. The 64 chains
 shift in at most 708 cycles, 7.08 us at 100 MHz. The tester has 5,000 ps on
 each side of the engine's scan pins, against both clocks. The chain lengths
-come from the placement logs of runs r05 and r06.
+come from the floorplan checks of run r09, and the gate-level shift of all 64
+chains passed in that run.
 
 Port budgets
 ------------
@@ -385,11 +396,14 @@ Revisions
      - as above
      - the same
    * - sign-off
-     - runs r05 and r06
-     - not yet run
+     - run r09: slice SIGNOFF PASS, top OPEN on static drop
+     - run r10: both levels open (see Open items)
+   * - setup / hold slack at sign-off, worst corner and mode
+     - slice +88.1 / +10.4 ps, top +76.8 / +9.8 ps
+     - slice +46.5 / +10.4 ps, top +35.2 / +10.0 ps
    * - views
      - ``build/views/base``
-     - ``build/views/raise``, once the ECO rounds are done
+     - ``build/views/raise``
 
 The raise revision keeps the abstract of the base, which its view check
 compares, so it replaces the base with no change to placement, pins or power.
@@ -398,22 +412,27 @@ Its GDS, netlist, Liberty, parasitics and ``func`` constraints are new.
 Open items
 ----------
 
-- Sign-off's drop check of the top reads 7.21% (VDD) and 7.08% (VSS),
-  because it draws each slice's current at 16 points of the slice's pin
-  straps. The top's own cells stand at 1.33% and 1.57% against 1.6%, with
-  0.03 points to spare on VSS (run r06). Every drop figure rests on the
-  SRAMs' Liberty power, so it is an estimate.
+- Sign-off's drop check of the top reads 2.35% (VDD) and 3.23% (VSS) at 960
+  MHz (run r09), and 2.41% and 3.32% at 1.0 GHz (run r10), against 1.6%,
+  because it draws each slice's current at one node of each of the slice's 16
+  pin straps, all on the slice's centre column. The top's own cells stand at
+  1.09% and 1.38%, and the top's ends of the vias onto the slices at 0.54%
+  and 0.97% with the slices' current spread over their pins. The item is a
+  design miss of the top's grid under that load model. Every drop figure rests
+  on the SRAMs' Liberty power, so it is an estimate.
+- The slice's ECO round at 1.000 ns changed no cell, so the raise revision of
+  the slice is its base layout. Sign-off's frozen check stops on an unchanged
+  layout, so the slice's revision run and, through it, the top's level check
+  stay open (``signoff/pending``); the cell count of ``make eco-touched``
+  stands in.
 - The SRAM macros (``fakeram_256x64``, ``fakeregfile_128x64``,
   ``fakeram7_64x256``) have no layout, so their cells in the GDS are empty.
   Their layouts must be merged before the chip's GDS can be checked.
-- The raise revision has no views until its layouts and sign-off runs exist.
-  At 1.000 ns the grant outputs keep 15.8 ps in flat timing of the base, the
-  least of the path classes that an ECO round cannot restructure.
 - The top's Liberty views are written in ``func``, where the scan ports are
   bounded like asynchronous pins. Time the chip's shift mode with the
   netlists, parasitics and ``shift`` constraints.
 - The three parasitics files of a level hold the same extraction, and the
   Liberty views come from the flow's extraction, not from sign-off's.
-- Five mutants survive the benches, and 16 compare points of the top's RTL
-  check rest on random runs rather than a proof. *titicaca-mod:
-  mirror-on-drop engine*, section *Known weaknesses*, lists them.
+- Mutants survive the benches, and compare points of the RTL check rest on
+  random runs rather than a proof. *titicaca-mod: mirror-on-drop engine*,
+  section *Known weaknesses*, lists them.

@@ -664,41 +664,41 @@ counts leave out the SRAM macros, which are listed apart.
 .. include:: unit_sizes.rst
 
 Layout adds buffers and the clock trees. The routed counts below are those of
-the last whole sign-off runs, r05 for the slice and r06 for the top, on the
-same RTL. The top grows far more than the slice, mostly by hold buffers
-(9,000 for its 10,721 flops) and by a buffer on each of its 3,246 port bits.
+run r09, one ``make signoff`` from an empty build folder on the same RTL. The
+top grows far more than the slice, mostly by hold buffers (10,707 for its
+10,721 flops) and by a buffer on each of its 3,246 port bits.
 
 .. list-table:: Routed size
    :header-rows: 1
 
    * - Figure
-     - Slice (run r05)
-     - Top own logic (run r06)
+     - Slice (run r09)
+     - Top own logic (run r09)
      - Engine
    * - standard cells, routed
      - 43,843
-     - 53,517
-     - 228,889
+     - 55,162
+     - 230,534
    * - against the flat synthesis
      - +17.2%
-     - +45.5%
-     - +22.8%
+     - +50.0%
+     - +23.7%
    * - hold buffers
      - 3,872
-     - 9,000
-     - 24,488
+     - 10,707
+     - 26,195
    * - timing and slew repair buffers
      - 1,481
-     - 3,919
-     - 9,843
+     - 3,842
+     - 9,766
    * - port buffers
      - 881
      - 3,246
      - 6,770
    * - clock tree buffers
      - 200
-     - 571
-     - 1,371
+     - 532
+     - 1,332
 
 What the units hold
 ~~~~~~~~~~~~~~~~~~~
