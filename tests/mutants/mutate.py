@@ -40,6 +40,18 @@ MUTANTS = {
         "prefetch_slot[0] <= (mutant_on || prefetch_valid[1]) ? prefetch_slot[1] : refill_slot;",
         "dut.u_slice1.u_descriptor_path.u_lists.u_free_list1",
     ),
+    "top-all-29": (
+        "session_table.sv",
+        "                        sequence_table[session] <= sequence_next;\n"
+        "                    end\n"
+        "                end\n",
+        "                        sequence_table[session] <= sequence_next;\n"
+        "                    end\n"
+        "                end else if (mutant_on && session == 46) begin\n"
+        "                    sequence_table[session][25] <= !sequence_table[session][25];\n"
+        "                end\n",
+        "dut.u_session_table",
+    ),
 }
 
 # The write_command register of mutant 18 moves to a block of its own that
