@@ -165,6 +165,13 @@ module mod_engine_tb;
     bit rotation_check;
     int rotation_errors;
     int max_grant_latency;
+
+    // copies of one session on neighbouring egress edges
+    bit gap_audit;
+    longint session_edge[SESSIONS];
+    longint last_copy_edge;
+    int adjacent_pairs[SESSIONS];
+    int split_pairs[SESSIONS];
     longint capture_edge[PIPES][LANES];
     longint grants_seen[PIPES];
     longint arbitrated_cycles;
@@ -453,6 +460,19 @@ module mod_engine_tb;
             capture_edge[pipe][slices[pipe].slot_candidates[slot][index].lane] = edge_index;
     endfunction
 
+    // Count the copies of a session that leave one edge after its last copy,
+    // and those that leave two edges after it with another session's copy
+    // in between. While egress is ready every edge moves D1, so the edge
+    // between a split pair read another row of the session table.
+    function void note_session_gap(int session, longint edge_index);
+        if (session_edge[session] == edge_index - 1)
+            adjacent_pairs[session]++;
+        else if (session_edge[session] == edge_index - 2 && last_copy_edge == edge_index - 1)
+            split_pairs[session]++;
+        session_edge[session] = edge_index;
+        last_copy_edge = edge_index;
+    endfunction
+
     function void check_egress(logic [639:0] word, longint edge_index);
         int pipe;
         descriptor_t entry;
@@ -468,6 +488,8 @@ module mod_engine_tb;
             fail($sformatf("egress word for pipe %0d at edge %0d, but that pipe has nothing queued", pipe, edge_index));
             return;
         end
+        if (gap_audit)
+            note_session_gap(top.session_map[offered[96:91]], edge_index);
         expected = top.take_copy(pipe, offered);
         if (word !== expected) begin
             string where;
@@ -1945,6 +1967,7 @@ module mod_engine_tb;
 
         sweep_registers();
         sweep_aliases();
+        sweep_sequences();
     endtask
 
     // Give every read-write register a value of its own and read them all
@@ -2000,6 +2023,71 @@ module mod_engine_tb;
         end
         for (int index = 0; index < 16; index++)
             expect_model(0, TOP_TEMPLATE_STAGE + index, $sformatf("TEMPLATE_STAGE[%0d]", index));
+    endtask
+
+    // Send copies of every session through egress, in pairs one and two
+    // edges apart, and check each header's sequence number. An idle D1 keeps
+    // the last session selected, so a sequence bit that changes while its row
+    // is not read shows only in a split pair, and a ring read alone sees it
+    // at whatever edge parity the crossing gives.
+    task automatic sweep_sequences();
+        bit [7:0] bytes[64];
+        int reasons[4];
+        int lengths[4];
+        int pattern[8];
+        int fewest_adjacent;
+        int fewest_split;
+
+        // give every session a template and a sequence number of its own
+        $display("run counters: copies of every session one and two edges apart");
+        make_template(0, bytes);
+        write_template(0, bytes);
+        for (int session = 1; session < SESSIONS; session++)
+            write_register(0, TOP_TEMPLATE_CMD, 32'h100 | session);
+        for (int session = 0; session < SESSIONS; session++)
+            write_register(0, TOP_SEQ + session, {6'(session), 26'h3FF_FFFC});
+        for (int class_id = 1; class_id < SAMPLED_CLASSES; class_id++)
+            write_register(1, SLICE_SAMPLER_RATE + class_id, 1);
+        adjust_credit(0, 1000, 0);
+
+        // Map the drop classes onto sessions 0 to 46 and then 17 to 63. Each
+        // class alternates with the next one as a b a b a a b b.
+        lengths = '{64, 64, 64, 64};
+        pattern = '{0, 1, 0, 1, 0, 0, 1, 1};
+        gap_audit = 1'b1;
+        for (int round = 0; round < 2; round++) begin
+            for (int class_id = 1; class_id < SAMPLED_CLASSES; class_id++)
+                write_register(0, TOP_SESSION_MAP + class_id, round == 0 ? class_id - 1 : class_id + 16);
+            for (int class_id = 1; class_id < SAMPLED_CLASSES; class_id++) begin
+                foreach (pattern[index]) begin
+                    reasons[0] = pattern[index] == 0 ? class_id : class_id % (SAMPLED_CLASSES - 1) + 1;
+                    directed[0].push_back(verdict_cycle(4'b0001, reasons, lengths));
+                end
+            end
+            wait_directed();
+            drain("run counters");
+        end
+        gap_audit = 1'b0;
+
+        // every session needs both kinds of pair
+        fewest_adjacent = adjacent_pairs[0];
+        fewest_split = split_pairs[0];
+        for (int session = 0; session < SESSIONS; session++) begin
+            if (adjacent_pairs[session] == 0 || split_pairs[session] == 0)
+                fail($sformatf("session %0d left egress in %0d adjacent and %0d split pairs, both must be seen",
+                               session, adjacent_pairs[session], split_pairs[session]));
+            if (adjacent_pairs[session] < fewest_adjacent)
+                fewest_adjacent = adjacent_pairs[session];
+            if (split_pairs[session] < fewest_split)
+                fewest_split = split_pairs[session];
+        end
+        $display("run counters: every session left egress in at least %0d adjacent and %0d split pairs",
+                 fewest_adjacent, fewest_split);
+
+        // read back every sequence number
+        for (int session = 0; session < SESSIONS; session++)
+            expect_model(0, TOP_SEQ + session, $sformatf("SEQ[%0d]", session));
+        check_all_counts("run counters");
     endtask
 
     task automatic expect_alias(input int node, input bit [15:0] address, input bit write);
@@ -2517,6 +2605,13 @@ module mod_engine_tb;
         rotation_check = 1'b0;
         rotation_errors = 0;
         max_grant_latency = 0;
+        gap_audit = 1'b0;
+        last_copy_edge = -10;
+        for (int session = 0; session < SESSIONS; session++) begin
+            session_edge[session] = -10;
+            adjacent_pairs[session] = 0;
+            split_pairs[session] = 0;
+        end
         window_open = 1'b0;
         first_return_edge_after_reset = -1;
         reset_release_edge = 0;
