@@ -2026,10 +2026,12 @@ module mod_engine_tb;
     endtask
 
     // Send copies of every session through egress, in pairs one and two
-    // edges apart, and check each header's sequence number. An idle D1 keeps
-    // the last session selected, so a sequence bit that changes while its row
-    // is not read shows only in a split pair, and a ring read alone sees it
-    // at whatever edge parity the crossing gives.
+    // edges apart, and check each header's sequence number and length. An
+    // idle D1 keeps the last session selected, so a stored bit that changes
+    // while its row is not read shows only in a split pair, and a ring read
+    // alone sees it at whatever edge parity the crossing gives. Each snap
+    // length is below the packet length, so that any change of it reaches
+    // the IPv4 total length.
     task automatic sweep_sequences();
         bit [7:0] bytes[64];
         int reasons[4];
@@ -2038,21 +2040,23 @@ module mod_engine_tb;
         int fewest_adjacent;
         int fewest_split;
 
-        // give every session a template and a sequence number of its own
+        // give every session a template, snap length and sequence number
         $display("run counters: copies of every session one and two edges apart");
         make_template(0, bytes);
         write_template(0, bytes);
         for (int session = 1; session < SESSIONS; session++)
             write_register(0, TOP_TEMPLATE_CMD, 32'h100 | session);
-        for (int session = 0; session < SESSIONS; session++)
+        for (int session = 0; session < SESSIONS; session++) begin
+            write_register(0, TOP_SNAP_LEN + session, session + 1);
             write_register(0, TOP_SEQ + session, {6'(session), 26'h3FF_FFFC});
+        end
         for (int class_id = 1; class_id < SAMPLED_CLASSES; class_id++)
             write_register(1, SLICE_SAMPLER_RATE + class_id, 1);
         adjust_credit(0, 1000, 0);
 
         // Map the drop classes onto sessions 0 to 46 and then 17 to 63. Each
         // class alternates with the next one as a b a b a a b b.
-        lengths = '{64, 64, 64, 64};
+        lengths = '{100, 100, 100, 100};
         pattern = '{0, 1, 0, 1, 0, 0, 1, 1};
         gap_audit = 1'b1;
         for (int round = 0; round < 2; round++) begin
