@@ -142,6 +142,99 @@ drain model expects and that never comes::
 
     ERROR at 9834.4 ns: egr_valid 0 (pipe 3) after edge 9438 is not what the drain model allows
 
+Mutant 29 of the top
+--------------------
+
+One whole sign-off run of the top let this mutant survive, and another run of
+the same RTL and bench caught it::
+
+    survivor 29 (all): rtl/session_table.sv:67: u_session_table.sequence_table[1497] inverted in 'if (read_select[session]) begin', in the logic of u_session_table.sequence_table (Yosys's $mux, pin A, bit 25 of 32)
+
+Bit 1497 is bit 25 of the sequence number of session 46. Pin A of the mux is
+the value that a row keeps while ``read_select`` does not select it, so the
+mutant inverts that bit at every core edge at which session 46 is not
+selected. ``read_select`` is loaded from the session that D1 reads next, and
+while no copy is picked it keeps the session of the last copy. A read of the
+row, by a copy at D1 or by a ring access to ``SEQ``, therefore sees the bit
+inverted when an odd number of unselected edges has passed since the row was
+last selected.
+
+No run had sent a copy of sessions 8 to 62 through egress, so session 46 was
+read only by the register sweep of the counters run, once after its write and
+once after a core reset. Both reads come through the ring, and the core edge
+at which each one acts is set by the crossing, so the verdict depends on the
+clock period. On the bench before this change the counters run fails on the
+mutant at 1.0416 ns and passes at 1.0 ns.
+
+The counters run now ends with a sequence sweep. Every session gets a
+template, a snap length of ``session + 1`` bytes and a sequence number of
+``{session, 26'h3FF_FFFC}``, so that its copies carry through bit 25. Pipe 0
+then sends one 100-byte drop a cycle on classes 1 to 47, mapped first onto
+sessions 0 to 46 and then onto sessions 17 to 63, with each class alternating
+with the next one as ``a b a b a a b b``, while egress is always ready. Two
+copies of one session on consecutive edges check the increment. Two copies
+two edges apart, with another session's copy between them, leave exactly one
+edge at which the row is not selected, so a bit that flips there shows in the
+second header whatever the parity of the earlier ring accesses. The model
+predicts every header exactly. The run counts both kinds of pair for each
+session and fails a session that misses either, which keeps the check from
+being lost quietly if the drain timing changes. Every session had at least 2
+of the first kind and 3 of the second. All 64 ``SEQ`` registers are then read
+through the ring.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock period
+     - counters run, bench before
+     - counters run, this bench
+   * - 1.0416 ns
+     - fails, 2 errors (register sweep)
+     - fails, 11 errors (8 of them in egress headers)
+   * - 1.0 ns
+     - passes
+     - fails, 16 errors (15 of them in egress headers)
+
+The first error of the sweep at 1.0 ns, where nothing else catches the
+mutant, is the second copy of session 46 in a split pair::
+
+    ERROR at 107286.0 ns: egress word 623 (pipe 0, lane 0, granted at edge 107274) differs, seen/expected: byte38=b9/bb
+
+The mutant was applied with ``tests/mutants/mutate.py top-all-29 --out
+build/rtl-mut29`` and the bench run on the copy with
+``tests/mutants/run_bench.sh --rtl build/rtl-mut29 --out build/mut29-final``.
+The run at 1.0 ns used the same binary with ``+test=counters +period_ns=1.0``.
+On the unchanged RTL all 11 runs pass (``run_bench.sh --out
+build/bench-final``), and so does the counters run at 1.0, 1.05 and 1.2 ns.
+The counters run in the simulator, with the options of ``tools/sim.sh`` and
+``+test=counters``, passes on the RTL at 1.0416 ns and fails on the mutant at
+1.0 ns with the same first error. Sign-off's bench check passes with 15 of 15 items
+(``signoff run signoff/mod_engine.toml --only bench -j 3 --out
+build/bench-check``, 10.5 s of simulation).
+
+The sweep adds 23,172 core cycles to the counters run (87,324 before, 110,496
+after, 91 us and 115 us simulated), most of them in ring writes. The run took
+2.5 to 2.8 s of processor time before and 3.2 to 4.1 s after, on a machine
+shared with other work.
+
+Weaknesses found in the bench:
+
+- Copies used sessions 0 to 7 only, so the sequence numbers, snap lengths and
+  templates of sessions 8 to 62 never reached an egress header. The sweep now
+  sends copies of all 64.
+- The register sweep reads each ``SEQ`` and ``SNAP_LEN`` once a pass through
+  the ring, at an edge parity that the crossing chooses, so it cannot catch a
+  stored bit that flips at every unselected edge. The same fault on snap
+  length (bit 9 of session 46, applied by hand to a copy in
+  ``build/rtl-snap46``, not in the mutant script) passes the register sweep
+  at 1.0 ns and fails the sequence sweep at its first split pair, with
+  ``byte17=96/61`` in the IPv4 total length. Each snap length of the sweep is
+  below the packet length, so that any change of it reaches the header.
+- The sweep covers rows read by copies at D1. Rows selected by a ring slot
+  between two copies still act at an edge that the crossing chooses, and the
+  other tables that hold their value under a write enable (``SESSION_MAP``,
+  the slice registers) were not reviewed for the same blind spot.
+
 Bench model
 -----------
 
@@ -292,6 +385,11 @@ rest of the bench does. As a stand-in, the sign-off bench binary of
 ``build/bench-top`` ran all 11 runs on the RTL from all ones and from three
 random starts (Verilator's reset values 1 and 2 with seeds 1 to 3, logs in
 ``build/randstart``): all 44 end with ``BENCH PASS``.
+
+Sign-off's mutant check was not run again after the sequence sweep, so the
+draw's own verdict for mutant 29 is not confirmed, and which clock period
+each of the two whole runs applied was not looked up. The sweep was not run
+on a netlist.
 
 The proofs of mutants 3 and 92 were given 1,500 s each. Mutant 101 was given
 1,500 s and then 7,200 s, and both times the checker used up its budget
