@@ -165,13 +165,6 @@ module mod_engine_tb;
     bit rotation_check;
     int rotation_errors;
     int max_grant_latency;
-
-    // copies of one session on neighbouring egress edges
-    bit gap_audit;
-    longint session_edge[SESSIONS];
-    longint last_copy_edge;
-    int adjacent_pairs[SESSIONS];
-    int split_pairs[SESSIONS];
     longint capture_edge[PIPES][LANES];
     longint grants_seen[PIPES];
     longint arbitrated_cycles;
@@ -180,6 +173,13 @@ module mod_engine_tb;
     longint followed_bubble;
     longint first_return_edge_after_reset;
     longint reset_release_edge;
+
+    // copies of one session on neighbouring egress edges
+    bit gap_audit;
+    longint session_edge[SESSIONS];
+    longint last_copy_edge;
+    int adjacent_pairs[SESSIONS];
+    int split_pairs[SESSIONS];
 
     // workload measurement
     bit window_open;
@@ -460,10 +460,11 @@ module mod_engine_tb;
             capture_edge[pipe][slices[pipe].slot_candidates[slot][index].lane] = edge_index;
     endfunction
 
-    // Count the copies of a session that leave one edge after its last copy,
-    // and those that leave two edges after it with another session's copy
-    // in between. While egress is ready every edge moves D1, so the edge
-    // between a split pair read another row of the session table.
+    // Count the copies of a session that leave one edge after its last copy
+    // (an adjacent pair), and those that leave two edges after it with
+    // another session's copy in between (a split pair). While egress is ready
+    // every edge moves D1, so the middle edge of a split pair read another
+    // row of the session table.
     function void note_session_gap(int session, longint edge_index);
         if (session_edge[session] == edge_index - 1)
             adjacent_pairs[session]++;
