@@ -217,6 +217,12 @@ after, 91 us and 115 us simulated), most of them in ring writes. The run took
 2.5 to 2.8 s of processor time before and 3.2 to 4.1 s after, on a machine
 shared with other work.
 
+Sign-off's mutant check of the revision's draw, which had kept mutant 29 in
+run r10, then ran alone with this bench (``signoff run
+signoff/mod_engine_raise.toml --only mutants -j 3``). It caught 28 of 30 (one
+more proved equivalent) and 19 of 20, and the survivors are 7, 18 and 101
+again. The whole runs r09 and r10 used the bench before the sweep.
+
 Weaknesses found in the bench:
 
 - Copies used sessions 0 to 7 only, so the sequence numbers, snap lengths and
