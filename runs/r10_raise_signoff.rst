@@ -98,3 +98,35 @@ after the first whole runs, both ended with status 0::
 The landing-node check (``ir-top-landing``) was not run on the revision; on
 the base it reads 0.539% and 0.971%. Scan simulation of the revision's
 netlists was not run; the top's round added one buffer on a scan input.
+
+Release runs
+------------
+
+``signoff run --release`` ran in the working tree at commit 4708f95, with
+the rows of ``signoff/pending`` and the records of ``runs/signoff.csv`` that
+commit 3a451ce then committed and the bench before the sequence sweep, on
+r09's layouts (base) and the revision's layouts of this run, each level with ``-j 3`` or ``-j 4`` beside the others. The lock
+was compared, and passed, in all four.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and revision
+     - Verdict
+     - Failed
+   * - ``mod_slice``, base
+     - SIGNOFF PASS, 29 passed (lock and record included)
+     - none
+   * - ``mod_engine``, base
+     - SIGNOFF FAIL, 29 passed
+     - ir
+   * - ``mod_slice``, raise
+     - SIGNOFF FAIL, 28 passed
+     - frozen, goals
+   * - ``mod_engine``, raise
+     - SIGNOFF FAIL, 29 passed
+     - ir, levels
+
+The release bars take no pending row, so every listed item fails there.
+Release 1.0 is not declared.
+
