@@ -371,11 +371,12 @@ Supply feed points at the top
 -----------------------------
 
 Sign-off feeds the top's rails at ``power.sources`` in its configuration.
-Each rail has a bump every 40 um, modelled as three points along the M9
-strap of that rail under the 16 um pad, at the pad centre and 6 um either
-side. The points are computed for the 223.29 by 446.58 um die with the mesh
-that the flow builds. The last VSS row stands at y = 438 um rather than 440 um,
-so that its pads stay inside the die.
+Both rails have a bump column every 40 um on the slices' centre column, and
+the rails' bumps alternate every 20 um along each column. Each 16 um pad is
+modelled as five points, 3.5 um apart along the pad, on each M9 strap of its
+rail that the pad covers; points that would leave the core are dropped. The
+points are computed for the 223.29 by 446.58 um die with the mesh that the
+flow builds.
 
 .. list-table::
    :header-rows: 1
@@ -383,22 +384,27 @@ so that its pads stay inside the die.
    * - Rail
      - Bump centres
      - Bumps
-     - M9 strap under each pad
+     - M9 straps under each pad
    * - VDD
-     - x = 10 + 40i, y = 20 + 40j
+     - x = 13.714 + 40i, y = 28 + 40j (i = 0 to 5, j = 0 to 10)
      - 66
-     - x = bump - 0.32 um
+     - about x = bump - 1.67 um and bump + 5.0 um
    * - VSS
-     - x = 30 + 40i, y = 40 + 40j (last row 438)
-     - 55
-     - x = bump - 3.92 um
+     - x = 13.714 + 40i, y = 8 + 40j (i = 0 to 5, j = 0 to 10)
+     - 66
+     - about x = bump - 5.0 um and bump + 1.67 um
 
-The mesh's M9 straps are 2.0 um wide, one strap of each rail every 10 um.
-A 5 um offset from the core edge at 1.08 um centres the VSS straps at
-x = 6.08 + 10k um and the VDD straps at x = 10.08 + 10k um, so the VDD points
-lie 0.4 um west of their strap's centre line. If you move the mesh or resize
-the die, compute the points again, because a point that lies on no strap of
-its rail stops the drop analysis.
+The mesh's M9 straps are 2.0 um wide with a 1.333 um gap, the rails
+alternating on a 6.666 um pitch; their offset puts a strap of each rail
+within 1.7 um of each bump column, so every pad covers two straps of its
+rail. ``scripts/bump_sources.py`` computes the points from the grid
+settings in ``flow/mod_engine.tcl`` and rewrites the block in both of the
+top's configurations::
+
+    python3 scripts/bump_sources.py signoff/mod_engine.toml signoff/mod_engine_raise.toml
+
+Run it again after moving the mesh or resizing the die, because a point that
+lies on no strap of its rail stops the drop analysis.
 
 Checking the constraints
 ------------------------

@@ -233,21 +233,25 @@ full height of the die from y = 1.07 to 445.51 um. The supply is 0.7 V at TT
 
    * - Rail
      - M9 straps, 2.0 um wide
-     - Bumps assumed by the drop analysis
+     - Bumps assumed by the drop analysis, 16 um pads
    * - VDD
-     - x = 10.08 + 10k um, k = 0 to 21
-     - 66, at x = 10 + 40i, y = 20 + 40j um
+     - x = 5.389 + 6.666k um, k = 0 to 32
+     - 66, at x = 13.714 + 40i, y = 28 + 40j um (i = 0 to 5, j = 0 to 10)
    * - VSS
-     - x = 6.08 + 10k um, k = 0 to 21
-     - 55, at x = 30 + 40i, y = 40 + 40j um, the last row at 438
+     - x = 8.722 + 6.666k um, k = 0 to 32
+     - 66, at x = 13.714 + 40i, y = 8 + 40j um (i = 0 to 5, j = 0 to 10)
 
-The M8 straps below run across the die with the same width and pitch. Each slice
-is also fed on its centre column by an M7 pair, VDD at x = 92.62 um and VSS at
-x = 94.81 um, 0.544 um wide (M7's width rule allows at most 0.64 um).
-The drop analysis fed each bump as three points along the M9 strap of its
-rail under a 16 um pad, at the pad centre and 6 um either side (sign-off's
-``power.sources`` of the top). Bumps sparser than this, or off these straps,
-need the drop analysed again.
+The M9 straps of the two rails alternate with a 1.333 um gap, and the bump
+columns stand on the slices' centre column, so that every pad covers two
+straps of its rail. The M8 straps below run across the die, 2.0 um wide with
+a 1.0 um gap, VDD at y = 3.08 + 6k um and VSS at y = 6.08 + 6k um
+(k = 0 to 73). Each slice is also fed on its centre column by two M7 pairs,
+0.544 um wide (M7's width rule allows at most 0.64 um): VSS at x = 92.61 and
+94.082 um, VDD at x = 93.346 and 94.818 um.
+The drop analysis fed each bump as five points, 3.5 um apart along the pad,
+on each M9 strap of its rail under the pad (sign-off's ``power.sources`` of
+the top). Bumps sparser than this, or off these columns, need the drop
+analysed again.
 
 The engine draws 273.3 mW at TT on the workload at 960 MHz (run r09), about
 390 mA, of which each slice draws 56.2 mW; at 1.0 GHz it draws 281.2 mW, each

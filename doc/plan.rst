@@ -857,10 +857,13 @@ insertion delay from their timing views, so registers at both levels meet
 within 30 ps. SRAM clock pins hang on the register tree.
 
 Each slice has M1 followpins, M2 rails and M5 and M6 straps, which are also
-its power pins. The top reaches them with M7 straps, with a wider M7 pair on
-each slice's centre column, and runs a mesh on M8 and M9 with a 2.0 um strap
-of each rail every 10 um, fed by bumps of each rail on a 40 um pitch,
-modelled as source points along the M9 straps across each 16 um pad. The 2% static drop per rail is
+its power pins. The top reaches them with M7 straps, with two M7 pairs at
+M7's widest strap on each slice's centre column, and runs a mesh on M8 and M9
+at the deck's widest straps and closest spacing, 2.0 um straps of the two
+rails alternating. Bump columns of both rails stand every 40 um, one of them
+on the slices' centre column, with the rails' bumps alternating every 20 um
+along each column; the drop analysis models each 16 um pad as source points
+along the two M9 straps of its rail that it covers. The 2% static drop per rail is
 shared as 0.4% in the slice and 1.6% at the top. Macro power for the analysis
 is 2.5 mW per 128x64, 3 mW per 256x64 and 4 mW per 64x256 macro.
 

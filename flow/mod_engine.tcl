@@ -37,17 +37,18 @@ set egress_share 0.5
 set strap_pitch 5.4
 set m5_strap_pitch 2.7
 set m7_pitch 10.8
-set mesh_pitch 20.0
 set mesh_width 2.0
-set dense_mesh_width 2.0
+set m8_gap 1.0
+set m8_offset 2.0
+set m9_gap 1.333
 
-# A second M8 and M9 pair runs halfway between the mesh lines over the whole core, not only over the
-# north-east macros, so that the far ends of the slices sit within 10 um of a mesh pair
-set dense_mesh_everywhere 1
+# Bump columns of both rails, 40 um apart, on the slices' centre column. The rails' bumps alternate
+# every 20 um along each column.
+set bump_column_x 93.714
 
-# Width of the M7 pair on each slice's centre column (0 leaves it out). The deck allows M7 at most
-# 0.64 um wide, which ruled out the 2.0 um pair of the grid trials.
+# M7 pairs on each slice's centre column, at the widest M7 strap that the technology allows
 set slice_feed_width 0.544
+set slice_feed_pairs 2
 
 # Clock tree and timing repair
 # A path that meets 1.000 ns with the setup margin keeps the 55 ps that the base needs at 960 MHz.

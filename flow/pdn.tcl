@@ -35,12 +35,21 @@ if {$design eq "mod_slice"} {
     add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_strap_pitch -offset 0.3
     add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
     add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch $m7_pitch -offset 1.0
-    add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing 2.0 -pitch $mesh_pitch -offset [expr {$mesh_pitch / 4.0}]
-    add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing 2.0 -pitch $mesh_pitch -offset [expr {$mesh_pitch / 4.0}]
-
-    # Add a second pair between the mesh lines, over the whole core or only over the north-east macros
+    # M8 and M9 mesh at the deck's widest straps and closest spacing, the rails alternating. M9 puts a
+    # strap of each rail 1.667 um either side of each bump column, so that every 16 um pad covers two
+    # straps of its rail; the bump columns stand on the slices' centre column, where the drop analysis
+    # draws each slice's current.
     set core [[ord::get_db_block] getCoreArea]
     set dbu [[ord::get_db_block] getDefUnits]
+    set core_x [expr {[$core xMin] / double($dbu)}]
+    set m9_pitch [expr {2 * ($mesh_width + $m9_gap)}]
+    set m9_offset [expr {fmod($bump_column_x - $mesh_width / 2.0 - $m9_gap / 2.0 - $core_x, $m9_pitch)}]
+    add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $m8_gap \
+        -pitch [expr {2 * ($mesh_width + $m8_gap)}] -offset $m8_offset -nets {VDD VSS}
+    add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $m9_gap \
+        -pitch $m9_pitch -offset $m9_offset -nets {VDD VSS}
+
+    # Find the north-east macros
     set macro_west 1e9
     set macro_south 1e9
     foreach inst [[ord::get_db_block] getInsts] {
@@ -52,16 +61,6 @@ if {$design eq "mod_slice"} {
     }
     set core_width [expr {[$core dx] / double($dbu)}]
     set core_height [expr {[$core dy] / double($dbu)}]
-    set mesh_west [expr {$dense_mesh_everywhere ? 0.0 : $macro_west}]
-    set mesh_south [expr {$dense_mesh_everywhere ? 0.0 : $macro_south}]
-    # Take every pair that fits inside the core, so that the band above the last M8 line of the mesh gets one too
-    set first_x [expr {(floor($mesh_west / $mesh_pitch) + 0.75) * $mesh_pitch}]
-    set first_y [expr {(floor($mesh_south / $mesh_pitch) + 0.75) * $mesh_pitch}]
-    set pair [expr {2 * $dense_mesh_width + 2.0}]
-    add_pdn_stripe -grid core -layer M8 -width $dense_mesh_width -spacing 2.0 -pitch $mesh_pitch -offset $first_y \
-        -number_of_straps [expr {int(ceil(($core_height - $first_y - $pair) / $mesh_pitch))}]
-    add_pdn_stripe -grid core -layer M9 -width $dense_mesh_width -spacing 2.0 -pitch $mesh_pitch -offset $first_x \
-        -number_of_straps [expr {int(ceil(($core_width - $first_x - $pair) / $mesh_pitch))}]
 
     # Put M6 and M7 straps halfway between the regular ones over the north-east macros. A counter macro
     # draws a sixth of the top's power through 8 x 34 um, and the vias from M5 up to M7 there set its drop.
@@ -85,18 +84,23 @@ if {$design eq "mod_slice"} {
         -halo [list $halo_x $halo_y $halo_x $halo_y]
     add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
 
-    # Feed each slice's pin straps at its centre column, one M7 strap of each rail either side of it.
+    # Feed each slice's pin straps at its centre column with M7 straps of both rails, alternating.
     # The drop analysis draws a block's current at the point of each pin strap nearest the block's centre.
-    if {$slice_feed_width > 0} {
-        foreach inst [[ord::get_db_block] getInsts] {
-            if {[[$inst getMaster] getName] ne "mod_slice"} { continue }
+    set centres {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq "mod_slice"} {
             set box [$inst getBBox]
-            set centre [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-            set gap 0.192
-            set vdd_centre [expr {$centre - $gap / 2.0 - $slice_feed_width / 2.0 - [$core xMin] / double($dbu)}]
-            add_pdn_stripe -grid core -layer M7 -width $slice_feed_width -spacing $gap \
-                -pitch [expr {2 * ($slice_feed_width + $gap)}] -offset $vdd_centre -number_of_straps 1 -nets {VDD VSS}
+            lappend centres [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
         }
+    }
+    set gap 0.192
+    set step [expr {$slice_feed_width + $gap}]
+    # The innermost pair puts VDD west of the centre and VSS east of it
+    set nets [expr {$slice_feed_pairs % 2 ? {VDD VSS} : {VSS VDD}}]
+    foreach centre [lsort -real -unique $centres] {
+        add_pdn_stripe -grid core -layer M7 -width $slice_feed_width -spacing $gap -pitch [expr {2 * $step}] \
+            -offset [expr {$centre - ($slice_feed_pairs - 0.5) * $step - $core_x}] \
+            -number_of_straps $slice_feed_pairs -nets $nets
     }
 
     # Drop the M5 straps onto the SRAMs' M4 supply pins
