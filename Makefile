@@ -126,6 +126,22 @@ check-cases: place-slice
 
 .PHONY: abstract-slice views-slice layout check check-cases
 
+# The top's supply feed points in both of its sign-off configurations follow the grid settings, and the
+# comparison fails once the bump columns move
+FEED_CONFIGS = signoff/$(top).toml signoff/$(top)_raise.toml
+
+feed-points:
+	python3 scripts/bump_sources.py --check $(FEED_CONFIGS)
+
+feed-points-bad-case:
+	@mkdir -p $(BUILD_ROOT)/cases
+	sed 's/^set bump_column_x .*/set bump_column_x 95.714/' flow/$(top).tcl > $(BUILD_ROOT)/cases/moved_bumps.tcl
+	@if python3 scripts/bump_sources.py --check --settings $(BUILD_ROOT)/cases/moved_bumps.tcl $(FEED_CONFIGS); then \
+	    echo "the feed point comparison passes with the bump columns moved 2 um"; exit 1; \
+	else echo "the feed point comparison fails with the bump columns moved 2 um, as expected"; fi
+
+.PHONY: feed-points feed-points-bad-case
+
 # Continuous integration: sources and bench, slice flow to placement, equivalence, early checks
 CI_OUT ?= $(BUILD_ROOT)/ci
 
@@ -317,27 +333,45 @@ flat-timing:
 
 .PHONY: flat-timing
 
-# Sign-off of both levels of the base, slice first because the top's run reads the slice's verdict, then the
-# own checks; then the ECO rounds on the base and the sign-off of the 1.0 GHz revision (signoff-raise).
-# A failing level or check does not stop the rest; the target fails at the end.
+# Sign-off runs. Each writes its exit status beside its folder and succeeds, so that a failing level does
+# not stop the runs that do not need it; make signoff fails at the end if any run or own check failed.
 SIGNOFF_CORES ?= 8
 SIGNOFF_ARGS ?=
+SIGNOFF_JOBS ?= 3
+signoff_run = signoff run $(1) -j $(SIGNOFF_CORES) --out $(2) $(SIGNOFF_ARGS) $(3); echo $$? > $(2).status
 
-signoff-base: layout
-	@status=0; \
-	for level in $(slice) $(top); do \
-	    signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) --out $(BUILD_ROOT)/$$level/signoff-full $(SIGNOFF_ARGS) || status=1; \
-	done; \
-	$(MAKE) -k flat-timing verify ir-top check NETLIST_STAGE=final || status=1; \
-	echo "signoff-base: done, status $$status"; exit $$status
+# The top's run reads the slice's verdict and power, so the slice goes first
+signoff-base-slice: gds-slice
+	$(call signoff_run,signoff/$(slice).toml,$(BUILD_ROOT)/$(slice)/signoff-full)
+
+signoff-base-top: gds-top signoff-base-slice
+	$(call signoff_run,signoff/$(top).toml,$(BUILD_ROOT)/$(top)/signoff-full)
+
+# Sign-off's parasitics of the base top alone, which the top's ECO round reads, so that the revision need
+# not wait for the base's whole run. The extraction is the same as in the whole run.
+signoff-parasitics-top: gds-top signoff-base-slice
+	$(call signoff_run,signoff/$(top).toml,$(BUILD_ROOT)/$(top)/signoff-parasitics,--only parasitics)
+
+# Own checks of the base
+signoff-base-own: signoff-base-top
+	@$(MAKE) -k flat-timing verify ir-top check NETLIST_STAGE=final; echo $$? > $(BUILD_ROOT)/own-base.status
+
+signoff-base: signoff-base-own
+	@$(call signoff_status,$(BUILD_ROOT)/$(slice)/signoff-full $(BUILD_ROOT)/$(top)/signoff-full $(BUILD_ROOT)/own-base)
+
+# Both revisions: the base, the ECO rounds on it and the revision's sign-off
+signoff_status = status=0; for run in $(1); do \
+	    if [ "$$(cat $$run.status 2>/dev/null)" != 0 ]; then echo "$$run: failed"; status=1; fi; \
+	done; echo "signoff: done, status $$status"; exit $$status
+
+signoff-all: signoff-base-own signoff-raise-own
 
 signoff:
-	@status=0; \
-	$(MAKE) signoff-base || status=1; \
-	$(MAKE) signoff-raise || status=1; \
-	echo "signoff: done, status $$status"; exit $$status
+	@$(MAKE) -k -j $(SIGNOFF_JOBS) signoff-all; \
+	$(call signoff_status,$(addprefix $(BUILD_ROOT)/,$(slice)/signoff-full $(top)/signoff-full own-base \
+	    $(slice)/raise/signoff-full $(top)/raise/signoff-full own-raise))
 
-.PHONY: signoff-base signoff
+.PHONY: signoff-base-slice signoff-base-top signoff-parasitics-top signoff-base-own signoff-base signoff-all signoff
 
 # Hand-off views
 include flow/views.mk

@@ -6,14 +6,18 @@ eco-designs:
 
 .PHONY: eco-designs
 
-# Base sign-off run whose parasitics the first round of each level reads
-ECO_BASE_RUN ?= signoff-full
+# Base sign-off runs whose parasitics the first round of each level reads, and the targets that make them.
+# Set a target empty to use a run already in the build folder, since each target runs the command again.
+ECO_BASE_RUN_mod_slice ?= signoff-full
+ECO_BASE_RUN_mod_engine ?= signoff-parasitics
+ECO_BASE_TARGET_mod_slice ?= signoff-base-slice
+ECO_BASE_TARGET_mod_engine ?= signoff-parasitics-top
 RAISE_BLOCKS = $(BUILD_ROOT)/raise-blocks
 raise_dir = $(BUILD_ROOT)/$(1)/raise
 
 # A level's rounds: the first starts from the base's layout and the parasitics of its sign-off run
 round_start = $(if $(2),$(call raise_dir,$(1))/round$(2)/final.odb,$(BUILD_ROOT)/$(1)/final.odb)
-base_parasitics = $(BUILD_ROOT)/$(1)/$(ECO_BASE_RUN)/parasitics
+base_parasitics = $(BUILD_ROOT)/$(1)/$(ECO_BASE_RUN_$(1))/parasitics
 round_env = DESIGN=$(1) BUILD_DIR=$(call raise_dir,$(1)) BLOCKS_DIR=$(RAISE_BLOCKS) SDC=$(SDC_$(1))
 eco_views = $(foreach block,$(BLOCKS_$(1)),$(call raise_dir,$(block))/views.stamp $(call raise_dir,$(block))/gds.stamp)
 
@@ -21,7 +25,7 @@ eco_views = $(foreach block,$(BLOCKS_$(1)),$(call raise_dir,$(block))/views.stam
 # $(1) level, $(2) target name, $(3) round, $(4) parasitics folder, $(5) round before or empty
 define eco_round
 
-eco-$(2)-round$(3): $(if $(5),eco-$(2)-round$(5)) $(foreach block,$(BLOCKS_$(1)),eco-$(if $(filter $(block),$(slice)),slice,top))
+eco-$(2)-round$(3): $(if $(5),eco-$(2)-round$(5),$(ECO_BASE_TARGET_$(1))) $(foreach block,$(BLOCKS_$(1)),eco-$(if $(filter $(block),$(slice)),slice,top))
 	@mkdir -p $(call raise_dir,$(1))/round$(3)
 	$$(call stage,$(1),raise/round$(3),eco/round.tcl eco/$(1)_round$(3).tcl $$(call settings,$(1)) $(SDC_$(1)) \
 	    $(call round_start,$(1),$(5)) $(4)/SS.spef $(4)/FF.spef $$(call eco_views,$(1)),$(call raise_dir,$(1))/round$(3)/final.odb,\
@@ -140,16 +144,19 @@ eco-flat-timing:
 	    cat $(ECO_FLAT)/flat_$$corner.txt; \
 	done
 
-# Sign-off of the revision's two levels, slice first because the top's run reads the slice's verdict, then
-# the revision's own checks. A failing level or check does not stop the rest; the target fails at the end.
-signoff-raise: eco
-	@status=0; \
-	for level in $(slice) $(top); do \
-	    signoff run signoff/$${level}_raise.toml -D build_root=$(BUILD_ROOT) -D revision=raise -j $(SIGNOFF_CORES) \
-	        --out $(BUILD_ROOT)/$$level/raise/signoff-full $(SIGNOFF_ARGS) || status=1; \
-	done; \
-	$(MAKE) -k eco-flat-timing eco-equiv eco-touched eco-vt-share ir-top-cells \
-	    IR_RUN=$(call raise_dir,$(top))/signoff-full || status=1; \
-	echo "signoff-raise: done, status $$status"; exit $$status
+# Sign-off of the revision's two levels, the slice first because the top's run reads the slice's verdict,
+# then the revision's own checks
+signoff-raise-slice: eco-slice
+	$(call signoff_run,signoff/$(slice)_raise.toml -D build_root=$(BUILD_ROOT) -D revision=raise,$(call raise_dir,$(slice))/signoff-full)
 
-.PHONY: eco-flat-timing signoff-raise
+signoff-raise-top: eco-top signoff-raise-slice
+	$(call signoff_run,signoff/$(top)_raise.toml -D build_root=$(BUILD_ROOT) -D revision=raise,$(call raise_dir,$(top))/signoff-full)
+
+signoff-raise-own: signoff-raise-top
+	@$(MAKE) -k eco-flat-timing eco-equiv eco-touched eco-vt-share ir-top-cells \
+	    IR_RUN=$(call raise_dir,$(top))/signoff-full; echo $$? > $(BUILD_ROOT)/own-raise.status
+
+signoff-raise: signoff-raise-own
+	@$(call signoff_status,$(call raise_dir,$(slice))/signoff-full $(call raise_dir,$(top))/signoff-full $(BUILD_ROOT)/own-raise)
+
+.PHONY: eco-flat-timing signoff-raise-slice signoff-raise-top signoff-raise-own signoff-raise

@@ -41,6 +41,8 @@ check reset_simulation make reset-sim
 check own_checks_bad_cases make verify-cases
 check early_slice signoff_check "$out/early_slice.txt" signoff/mod_slice.toml --early build/mod_slice/place.def --out "$out/early-slice"
 check vt_share_slice make vt-share-slice
+check feed_points make feed-points
+check feed_points_bad_case make feed-points-bad-case
 check flow_top_synthesis make synth-top
 check early_top signoff_check "$out/early_top.txt" signoff/mod_engine.toml --early build/mod_engine/synth.v --out "$out/early-top"
 
