@@ -338,7 +338,9 @@ flat-timing:
 SIGNOFF_CORES ?= 8
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 3
-signoff_run = signoff run $(1) -j $(SIGNOFF_CORES) --out $(2) $(SIGNOFF_ARGS) $(3); echo $$? > $(2).status
+# $(1) configuration and its -D options, $(2) output folder, $(3) options of a partial run, which then takes
+# no SIGNOFF_ARGS (a partial run has no figures to record)
+signoff_run = signoff run $(1) -j $(SIGNOFF_CORES) --out $(2) $(if $(3),$(3),$(SIGNOFF_ARGS)); echo $$? > $(2).status
 
 # The top's run reads the slice's verdict and power, so the slice goes first
 signoff-base-slice: gds-slice
