@@ -67,10 +67,12 @@ First review
        top against its share.
      - high
      - Sources along the M9 straps across each 16 um pad, shares of 0.4% in
-       the slice and 1.6% at the top, wider M8 and M9 straps over the top's
-       macros.
-     - sign-off ``ir`` at both levels: the slice meets 0.4% (run r09), the
-       top misses 1.6% at the slices' lumped nodes (``signoff/pending``)
+       the slice and 1.6% at the top; the top's M8 and M9 mesh at the deck's
+       widest straps and closest spacing, bump columns of both rails on the
+       slices' centre column, two M7 pairs on that column.
+     - sign-off ``ir`` at both levels: the slice meets 0.4% (run r11), the
+       top meets 1.6% at the slices' lumped nodes with 1.108% (VDD) and
+       1.088% (VSS) in the base (run r11)
    * - R7
      - With ``egr_ready`` low, a waiting copy's template word lives only on
        the macro outputs, and a ring read of another session changes it.

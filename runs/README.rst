@@ -214,3 +214,58 @@ hand.
      - clean
      - 55,163 placed
      - 99,717 die
+   * - r11, trial F
+     - e719ad3's mesh with one M7 pair and other bump rows, trial folder
+     - mod_engine
+     - routed, drop check only (1.420 / 1.546%)
+     - +53.1 / not read (flow)
+     - 0
+     - +10.1 (flow)
+     - 0
+     - clean
+     - not read
+     - 99,717 die
+   * - r11
+     - a5f7a9f, from an empty build folder
+     - mod_slice
+     - whole sign-off run, SIGNOFF PASS
+     - +46.6 / +88.1
+     - 0
+     - +10.4
+     - 0
+     - clean
+     - 43,843 placed
+     - 15,590 die
+   * - r11
+     - a5f7a9f, from an empty build folder
+     - mod_engine
+     - whole sign-off run, no verdict at hand-in (20 checks passed, none failed)
+     - +20.6 (flow) / slack check passed, figure not read (run unfinished)
+     - 0
+     - passed, not read
+     - 0
+     - clean
+     - 54,885 placed
+     - 99,717 die
+   * - r11
+     - a5f7a9f, ECO round 1 on r11's base
+     - mod_slice
+     - revision's whole sign-off run, SIGNOFF OPEN (tool rows)
+     - +46.5 (sign-off) / none
+     - 0
+     - +10.4
+     - 0
+     - clean
+     - 43,843 placed
+     - 15,590 die
+   * - r11
+     - a5f7a9f, ECO round 1 on r11's base
+     - mod_engine
+     - revision's whole sign-off run, no verdict at hand-in (21 checks passed, none failed)
+     - slack check passed, figure not read (run unfinished) (sign-off) / none
+     - 0
+     - passed, not read
+     - 0
+     - clean
+     - 54,886 placed
+     - 99,717 die

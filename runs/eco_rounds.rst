@@ -286,3 +286,56 @@ instances, taps and fill left out. The SLVT share is 2.0% (slice) and 3.5%
 ``final.def`` equals the base's; the consequence for sign-off's frozen check
 is in ``signoff/pending``. The whole sign-off runs of the revision on this
 base are run r10.
+
+On the base of run r11
+----------------------
+
+Run r11 rebuilt the top with the grid at the deck's limits, so the top's base
+layout changed; the slice's is that of r05 again, byte for byte. The rounds
+ran within run r11's ``make signoff`` at commit a5f7a9f, from an empty build
+folder, at 8 threads: the slice's on the parasitics of the base slice's
+whole sign-off run, the top's on those of sign-off's parasitics check of the
+base top (``make signoff-parasitics-top``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, round
+     - Setup WNS before / after (ps)
+     - Setup TNS
+     - Hold WNS before / after (ps)
+     - Added / moved / resized
+     - Equivalence
+     - Paths
+   * - mod_slice, 1
+     - +46.8 / +47.1
+     - 0 / 0
+     - +10.4 / +10.4
+     - 0 / 0 / 0
+     - EQUIVALENT, 19 s
+     - none under the margins
+   * - mod_engine, 1
+     - +35.0 / +31.2
+     - 0 / 0
+     - +9.9 / +11.1
+     - 1 / 0 / 0
+     - EQUIVALENT, 19 s
+     - hold at the scan input of ``u_link1_first.out_data[121]`` (+9.9 ps)
+       mended by one hold buffer; the worst setup path before the round is
+       ``adm3_verdict[17]`` to ``u_slice3`` (+35.0 ps on sign-off's
+       parasitics), after it ``egr_ready`` to
+       ``u_egress_output.egr_data[85]`` (+31.2 ps on the round's own
+       extraction)
+
+Lines from the top's round log::
+
+    round round1 before: setup WNS 35.0 ps, TNS 0.0 ps at SS; hold WNS 9.9 ps at FF, 31.8 ps at SS; shift setup 483.1 ps, hold 9.9 ps
+    round round1: 1 added, 0 removed, 0 resized, 0 threshold swaps, 0 moved, 6 nets to route
+    round round1: 0 routing violations left, 0 nets over the antenna ratio
+    round round1 after: setup WNS 31.2 ps, TNS 0.0 ps at SS; hold WNS 11.1 ps at FF, 31.9 ps at SS; shift setup 469.1 ps, hold 11.1 ps
+
+``make eco-equiv`` proved both rounds' netlists against the frozen RTL, 19 s
+each. ``make eco-touched`` counted 0 of 43,849 slice instances and 1 of
+54,893 top instances added or moved, taps and fill left out, against 3%.
+``make eco-vt-share`` gave SLVT shares of 2.0% (slice) and 4.2% (top) by
+count. The whole sign-off runs of the revision are in run r11.
