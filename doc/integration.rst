@@ -408,7 +408,7 @@ Revisions
      - the same
    * - sign-off, run r11
      - slice SIGNOFF PASS, top no verdict at hand-in (20 checks passed, none failed)
-     - slice SIGNOFF OPEN, top no verdict at hand-in (21 checks passed, none failed) (see Open items)
+     - slice SIGNOFF OPEN, top no verdict at hand-in (25 checks passed, none failed) (see Open items)
    * - setup / hold slack at sign-off, worst corner and mode
      - slice +88.1 / +10.4 ps, top slack check passed, figure not read (run unfinished) / passed, not read
      - slice +46.5 / +10.4 ps, top slack check passed, figure not read (run unfinished) / passed, not read

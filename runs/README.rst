@@ -261,7 +261,7 @@ hand.
    * - r11
      - a5f7a9f, ECO round 1 on r11's base
      - mod_engine
-     - revision's whole sign-off run, no verdict at hand-in (21 checks passed, none failed)
+     - revision's whole sign-off run, no verdict at hand-in (25 checks passed, none failed)
      - slack check passed, figure not read (run unfinished) (sign-off) / none
      - 0
      - passed, not read

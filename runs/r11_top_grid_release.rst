@@ -104,7 +104,7 @@ solutions that those runs had already written.
      - SIGNOFF PASS, 27 passed
      - no verdict at hand-in: 20 checks passed and none failed (ir, slack and gatesim among them); drc, mutants, clocks, exceptions, constrained, sdc, levels, goals and record were still running
      - SIGNOFF OPEN, 26 passed, open: frozen, goals (tool)
-     - no verdict at hand-in: 21 checks passed and none failed (ir, slack, frozen and gatesim among them); drc, mutants, clocks, exceptions, constrained, sdc, levels, goals and record were still running
+     - no verdict at hand-in: 25 checks passed and none failed by 00:18 UTC (ir, slack, frozen, gatesim and clocks among them); drc, mutants, levels, goals and record were still running
    * - setup slack, worst mode and corner
      - +88.1 ps
      - slack check passed, figure not read (run unfinished)
