@@ -12,9 +12,9 @@ Liberty views or flat with its netlists and parasitics.
 .. note::
 
    Insertion delays, pin loads, chain lengths and strap positions below were
-   measured on the layouts of run r11 (commit a5f7a9f, both levels and both
-   revisions from an empty build folder), by ``make views`` and in the layout
-   and sign-off logs of that run; pin positions are the floorplan's,
+   measured on the layouts of run r12 (commit b670c60, both levels and both
+   revisions from an empty build folder, equal to run r11's), by ``make
+   views`` and in the layout and sign-off logs of that run; pin positions are the floorplan's,
    unchanged since run r05. Figures that name a run come from that run's
    records.
 
@@ -150,12 +150,10 @@ sessions of ``make views-base`` with the flow's extraction (``clocks_SS.rpt``
 and the other corners' beside the logs of each level), and the sums are
 therefore approximate.
 
-The top's rows below come from run r09's clock tree. Run r11 placed the top
-again with its new grid and built a new tree; its slice views give the same
-slice figures (183.0 ps mean at SS over 750 port registers), but the top's
-views of run r11 were not written by this hand-in. Flat timing of run r11
-puts the engine's 1,037 port registers at 452.2 to 471.6 ps at SS (spread
-19.4 ps) and 277.0 to 289.6 ps at FF (spread 12.6 ps).
+The rows below come from the views of run r12 (``make views-base`` on that
+run's layouts, which equal run r11's). Flat timing of run r12 puts the
+engine's 1,037 port registers at 452.2 to 471.6 ps at SS (spread 19.4 ps)
+and 277.0 to 289.6 ps at FF (spread 12.6 ps), with sign-off's extraction.
 
 .. list-table::
    :header-rows: 1
@@ -167,31 +165,31 @@ puts the engine's 1,037 port registers at 452.2 to 471.6 ps at SS (spread
      - FF (ps)
    * - ``clk_core``
      - egress and credit returns, the top's own (1,297)
-     - 420.3 (400.9 to 427.5)
-     - 323.1
-     - 267.2
+     - 403.6 (388.1 to 409.4)
+     - 306.3 (295.4 to 311.4)
+     - 249.9 (242.0 to 254.9)
    * - ``clk_core``
      - admission, dequeue and grants, in the slices (750 a slice)
-     - about 380 to 407 (197 to 224 + 183)
-     - about 296 to 315
-     - about 249 to 263
+     - about 368 to 394 (189.0 to 203.5 + 178.6 to 190.7)
+     - about 283 to 309
+     - about 235 to 260
    * - ``clk_ring``
      - the top's ring node (109)
-     - 359.3
-     - 284.5
-     - 240.7
+     - 371.1
+     - 294.4
+     - 249.5
    * - ``clk_ring``
      - ``u_slice3``'s ring outputs
-     - about 352 (283 + 69)
-     - about 282
-     - about 240
+     - about 367 (298.3 + 69.1)
+     - about 293
+     - about 249
 
-The Liberty views give the whole tree at the least input slew: ``clk_core``
-at 444.1 ps at SS (342.6 at TT, 285.5 at FF) for the engine and 206.7 ps at
-SS (160.6 at TT, 135.1 at FF) for the slice. Sign-off measured the spread
-over the port registers as 19.5 ps at the top and 8.0 ps in the slice (run
-r09), against a limit of 52 ps. The raise revision has the same tree, and its
-sign-off run (r10) read the same spread at the top.
+Sign-off's clock check of run r12, with its own extraction, read the mean
+``clk_core`` arrival at the top's 1,297 port registers as 428.4 ps at SS
+(323.4 at TT, 262.5 at FF) and their spread as 15.8 ps at SS against a limit
+of 52 ps; in the slice, 203.7 ps at SS and a spread of 8.0 ps. The raise
+revision has the same tree; the top's ECO round added one hold buffer on a
+scan input and no clock cell.
 
 Resets
 ------
@@ -260,9 +258,9 @@ on each M9 strap of its rail under the pad (sign-off's ``power.sources`` of
 the top). Bumps sparser than this, or off these columns, need the drop
 analysed again.
 
-The engine draws 273.4 mW at TT on the workload at 960 MHz (run r11), of
-which each slice draws 56.2 mW; at 1.0 GHz it draws power check passed, figure not read, each slice
-57.8 mW (run r11). Its share of the 2% static drop per rail is 1.6% at the
+The engine draws 273.4 mW at TT on the workload at 960 MHz (run r12), of
+which each slice draws 56.2 mW; at 1.0 GHz it draws 281.4 mW, each
+slice 57.8 mW (run r12). Its share of the 2% static drop per rail is 1.6% at the
 top and 0.4% in the slice.
 
 .. list-table::
@@ -277,24 +275,24 @@ top and 0.4% in the slice.
      - 0.4%
      - 0.377% (0.388%)
      - 0.375% (0.385%)
-     - r11
+     - r12
    * - sign-off's check of the top, each slice's current at one node of each
        pin strap
      - 1.6%
      - 1.108% (1.141%)
      - 1.088% (1.120%)
-     - r11, at ``u_slice3``
+     - r12, at ``u_slice3``
    * - the top's own cells and macros in that solution
      - 1.6%
      - 0.644% (0.662%)
      - 0.893% (0.923%)
-     - r11, ``make ir-top-cells``
+     - r12, ``make ir-top-cells``
    * - the top's ends of the vias onto the slices' pin straps, with the
        slices' current spread over their pins
      - 1.6%
      - 0.240%
      - 0.202%
-     - r11 base, ``make ir-top-landing``
+     - r12 base, ``make ir-top-landing``
 
 Scan
 ----
@@ -330,7 +328,7 @@ run at 10 ns (100 MHz). ``scan_en`` must be 0 in ``func``.
 Each ``scan_out`` bit has the number of its ``scan_in`` bit. The 64 chains
 shift in at most 708 cycles, 7.08 us at 100 MHz. The tester has 5,000 ps on
 each side of the engine's scan pins, against both clocks. The chain lengths
-come from the floorplan checks of run r11, and the gate-level shift of all 64
+come from the floorplan checks of run r12, and the gate-level shift of all 64
 chains passed in that run.
 
 Port budgets
@@ -406,12 +404,12 @@ Revisions
    * - port budgets, ``clk_ring``, ``shift``
      - as above
      - the same
-   * - sign-off, run r11
-     - slice SIGNOFF PASS, top no verdict at hand-in (20 checks passed, none failed)
-     - slice SIGNOFF OPEN, top no verdict at hand-in (25 checks passed, none failed) (see Open items)
+   * - sign-off, run r12
+     - SIGNOFF PASS at both levels; the slice passes the release bars, and the top's release run had not finished at this commit
+     - slice SIGNOFF OPEN, top SIGNOFF OPEN on its level check (see Open items)
    * - setup / hold slack at sign-off, worst corner and mode
-     - slice +88.1 / +10.4 ps, top slack check passed, figure not read (run unfinished) / passed, not read
-     - slice +46.5 / +10.4 ps, top slack check passed, figure not read (run unfinished) / passed, not read
+     - slice +88.1 / +10.4 ps, top +66.2 / +9.9 ps
+     - slice +46.5 / +10.4 ps, top +24.6 ps / +10.8 ps
    * - views
      - ``build/views/base``
      - ``build/views/raise``
@@ -429,8 +427,9 @@ Open items
   the slice is its base layout. Sign-off's frozen check stops on an unchanged
   layout, so the slice's revision run and, through it, the top's level check
   stay open (``signoff/pending``, rows whose reason starts with ``tool:``);
-  the cell count of ``make eco-touched`` stands in. Sign-off of the raise
-  revision is therefore not complete.
+  the cell count of ``make eco-touched`` stands in. The check stopped the
+  same way in runs r10, r11 and r12. Sign-off of the raise revision is
+  therefore not complete, and its release runs fail on those items.
 - The SRAM macros (``fakeram_256x64``, ``fakeregfile_128x64``,
   ``fakeram7_64x256``) have no layout, so their cells in the GDS are empty.
   Their layouts must be merged before the chip's GDS can be checked.

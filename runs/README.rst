@@ -269,3 +269,47 @@ hand.
      - clean
      - 54,886 placed
      - 99,717 die
+   * - r12
+     - b670c60, from an empty build folder
+     - mod_slice
+     - whole sign-off run, SIGNOFF PASS; release run PASS
+     - +46.6 / +88.1
+     - 0
+     - +10.4
+     - 0
+     - clean
+     - 43,843 placed
+     - 15,590 die
+   * - r12
+     - b670c60, from an empty build folder
+     - mod_engine
+     - whole sign-off run, SIGNOFF PASS; release run not finished at this commit (23 passed, none failed)
+     - +20.6 (flow) / +66.2
+     - 0
+     - +9.9
+     - 0
+     - clean
+     - 54,885 placed
+     - 99,717 die
+   * - r12
+     - b670c60, ECO round 1 on r12's base
+     - mod_slice
+     - revision's whole sign-off run, SIGNOFF OPEN (tool rows); release run FAIL on them
+     - +46.5 (sign-off) / none
+     - 0
+     - +10.4
+     - 0
+     - clean
+     - 43,843 placed
+     - 15,590 die
+   * - r12
+     - b670c60, ECO round 1 on r12's base
+     - mod_engine
+     - revision's whole sign-off run, SIGNOFF OPEN (level check, tool row); release run stopped
+     - +24.6 (sign-off) / none
+     - 0
+     - +10.8
+     - 0
+     - clean
+     - 54,886 placed
+     - 99,717 die

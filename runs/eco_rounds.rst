@@ -339,3 +339,8 @@ each. ``make eco-touched`` counted 0 of 43,849 slice instances and 1 of
 54,893 top instances added or moved, taps and fill left out, against 3%.
 ``make eco-vt-share`` gave SLVT shares of 2.0% (slice) and 4.2% (top) by
 count. The whole sign-off runs of the revision are in run r11.
+
+Run r12's ``make signoff`` at commit b670c60 ran both rounds again from an
+empty build folder on the same base layouts. Their logs give the figures
+above line for line, and the revision's DEFs equal run r11's, byte for
+byte. ``make eco-equiv`` proved both netlists again (11 s and 10 s).

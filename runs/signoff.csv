@@ -22,20 +22,20 @@ mod_engine_raise,bench_egress_per_kcycle,1000
 mod_engine_raise,bench_grant_latency_cycles,4
 mod_engine_raise,bench_traffic_end_ns,22853
 mod_engine_raise,bench_traffic_start_ns,18897
-mod_engine_raise,cell_area_um2,8288.47
+mod_engine_raise,cell_area_um2,8205.13
 mod_engine_raise,core_area_um2,98274.6
 mod_engine_raise,die_area_um2,99716.8
-mod_engine_raise,eco_touched_pct,0.00181284
+mod_engine_raise,eco_touched_pct,0.00182199
 mod_engine_raise,excepted_endpoints,844
 mod_engine_raise,exceptions,10
-mod_engine_raise,hold_slack_ns,0.010016
+mod_engine_raise,hold_slack_ns,0.010803
 mod_engine_raise,max_delays_ns,11
 mod_engine_raise,period_ns,1
-mod_engine_raise,power_mw,281.235
-mod_engine_raise,setup_slack_ns,0.035232
+mod_engine_raise,power_mw,281.364
+mod_engine_raise,setup_slack_ns,0.024603
 mod_engine_raise,synth_cells,36782
 mod_engine_raise,timed_endpoints,51334
-mod_engine_raise,wire_length_um,570531
+mod_engine_raise,wire_length_um,570869
 mod_slice,bench_cycles,25232
 mod_slice,bench_egress_per_kcycle,1000
 mod_slice,bench_grant_latency_cycles,4
