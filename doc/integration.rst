@@ -405,7 +405,7 @@ Revisions
      - as above
      - the same
    * - sign-off, run r12
-     - SIGNOFF PASS at both levels; the slice passes the release bars, and the top's release run had not finished at this commit
+     - SIGNOFF PASS at both levels, and both pass the release bars
      - slice SIGNOFF OPEN, top SIGNOFF OPEN on its level check (see Open items)
    * - setup / hold slack at sign-off, worst corner and mode
      - slice +88.1 / +10.4 ps, top +66.2 / +9.9 ps

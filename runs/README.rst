@@ -283,7 +283,7 @@ hand.
    * - r12
      - b670c60, from an empty build folder
      - mod_engine
-     - whole sign-off run, SIGNOFF PASS; release run not finished at this commit (23 passed, none failed)
+     - whole sign-off run, SIGNOFF PASS; release run PASS
      - +20.6 (flow) / +66.2
      - 0
      - +9.9

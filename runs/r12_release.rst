@@ -118,8 +118,8 @@ Release runs
      - SIGNOFF PASS, 29 passed (lock and record included), 74 min
      - none
    * - ``mod_engine``, base
-     - not finished at this commit: 23 checks passed (lock, drc, mutants, ir and slack among them), none failed, and its clock audit of ``shift`` was still running
-     - none so far; not yet reached: clocks, exceptions, constrained, sdc, levels, goals, record
+     - SIGNOFF PASS, 30 passed (lock, level check and record included), 4 h 30 min
+     - none
    * - ``mod_slice``, raise
      - SIGNOFF FAIL, 28 passed, 86 min
      - frozen, goals: the two rows of ``signoff/pending`` whose reason
@@ -127,6 +127,20 @@ Release runs
    * - ``mod_engine``, raise
      - stopped at 05:14 UTC, after 2 h 28 min, to give the base top's release run the machine: 22 checks passed (frozen, ir, slack and gatesim among them), none failed
      - none; not reached: drc, mutants, clocks, exceptions, constrained, sdc, levels, goals, faults, record. It was still in its clock audit of ``func``, with the audit of ``shift`` to follow, so it could not have ended before the hand-in; its level check would fail as the whole run's does
+
+The release runs ended at 02:01 (base slice), 03:08 (slice revision) and
+06:10 UTC (base top); the revision top's was stopped at 05:14.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit b670c60: its ``make signoff`` ended with status 0, the
+base is signed off at both levels and passes the release bars, and the
+1.0 GHz revision is open only on the three rows of ``signoff/pending``
+whose reason starts with ``tool:`` (below). ``make views`` ran after the
+whole runs in the same build folder and wrote and checked the views of both
+levels and both revisions; the integration notes' clock table comes from
+the base views of this run.
 
 Own checks
 ----------
