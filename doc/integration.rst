@@ -428,7 +428,7 @@ Open items
   layout, so the slice's revision run and, through it, the top's level check
   stay open (``signoff/pending``, rows whose reason starts with ``tool:``);
   the cell count of ``make eco-touched`` stands in. The check stopped the
-  same way in runs r10, r11 and r12. Sign-off of the raise revision is
+  same way in runs r10, r11, r12 and r13. Sign-off of the raise revision is
   therefore not complete, and its release runs fail on those items.
 - The SRAM macros (``fakeram_256x64``, ``fakeregfile_128x64``,
   ``fakeram7_64x256``) have no layout, so their cells in the GDS are empty.

@@ -313,3 +313,25 @@ hand.
      - clean
      - 54,886 placed
      - 99,717 die
+   * - r13
+     - 26565d0, from an empty build folder, steps called one by one
+     - mod_slice
+     - base whole run SIGNOFF PASS; revision's whole run SIGNOFF OPEN (tool rows, fourth attempt)
+     - +46.5 (sign-off) / +88.1
+     - 0
+     - +10.4
+     - 0
+     - clean
+     - 43,843 placed
+     - 15,590 die
+   * - r13
+     - 26565d0, ECO round 1 on r13's base
+     - mod_engine
+     - revision's release run SIGNOFF FAIL, 30 passed, failed: levels (tool row)
+     - +24.6 (sign-off) / none
+     - 0
+     - +10.8
+     - 0
+     - clean
+     - 54,886 placed
+     - 99,717 die
