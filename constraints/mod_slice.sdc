@@ -97,8 +97,10 @@ if {$sdc_mode eq "shift" || $timing_views} {
 }
 
 # Bound the asynchronous resets
-# The reset pins reach only the reset synchronizers. Bound them to one core period so that every level
-# sees a reset in the same cycle, and cut hold, which has no clock edge to refer to.
+# The reset pins reach only the reset synchronizers. Bound each path to one core period so that every
+# synchronizer sees a change of the pin within a cycle and the reset latencies of the interface hold. Each
+# level captures the pin on its own, so the slice and the top can still enter or leave reset one edge apart.
+# Cut hold, which has no clock edge to refer to.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]
 
