@@ -196,9 +196,9 @@ Resets
 
 Both resets are active low and asynchronous at the pins. Each level has one
 synchronizer per clock domain, which captures the pin asynchronously in two
-flops and passes assertion and release through two plain flops. Inside the
-engine every reset pin reaches its synchronizers within one core period
-(1,000 ps), so all levels change state at the same clock edge.
+flops and passes assertion and release through two plain flops. Each level
+counts its own edges. When a reset pin changes close to a clock edge, levels
+can enter or leave reset one edge apart.
 
 .. list-table::
    :header-rows: 1

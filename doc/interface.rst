@@ -235,8 +235,10 @@ ring domain. Each can be asserted alone while the other domain runs. Counting
 rising edges of the domain's clock from the moment its reset pin rises, logic
 runs from edge 5 on, and inputs sampled at edge 5 or later are accepted.
 After the pin falls, logic runs at edges 1 and 2 and is in reset from edge 3
-on. A ready output that faces a port (``egr_crd_ready``, ``ring_in_ready``)
-is loaded one edge ahead of the reset. It is 0 after edge 2, so no transfer is
+on. Each level counts its own edges. When a reset pin changes close to a clock
+edge, levels can enter or leave reset one edge apart. A ready output that
+faces a port (``egr_crd_ready``, ``ring_in_ready``) is loaded one edge ahead
+of the reset. It is 0 after edge 2, so no transfer is
 sampled at an edge that logic spends in reset, and after a core reset
 ``egr_crd_ready`` is 1 from edge 4, so the first return transfers at edge 5.
 ``ring_in_ready`` also waits four ring cycles after the ring domain runs.
@@ -295,6 +297,11 @@ Where requests meet
    * - A ring template access against a copy waiting at egress
      - the copy's template word is registered at the macro outputs; the
        access never alters a copy in flight
+   * - A ring access to ``SNAP_LEN``, ``SEQ`` or ``COUNTER_CMD`` against the
+       copy waiting in D1
+     - the access does not wait for a stalled egress; the copy in D1 is
+       counted before a ``COUNTER_CMD`` access, and it reads ``SNAP_LEN`` and
+       ``SEQ`` after an access to them
    * - A ring threshold write against dequeue records
      - both copies written in one cycle; that cycle's records are not
        checked and are counted
@@ -327,13 +334,15 @@ exact cycle, and the testbench holds its model to it. Edges are counted on
 
 Between a slice and egress every stage is exact too. A slice pops whenever
 its queue holds a descriptor and the read, check and output stages can move,
-and its output register and skid entry form a two-entry stage. The two link
+and its output register and skid entry form a two-entry stage. The read and
+check stages each move when the stage after them has room. The two link
 stages and the drain buffer of each slice are two-entry stages whose ready is
 a flop, 0 only while the stage's skid entry is full. D1 to D3 move together
 while the ready flop of the egress register is 1, and that register takes a
-word whenever it is empty or ``egr_ready`` is 1. The pops of a slice, and so
-the ready flags of its banks, therefore follow from the grants and
-``egr_ready`` alone, but for the drain bubbles below.
+word whenever it is empty or ``egr_ready`` is 1. An empty D1 takes a pick
+while D2 and D3 wait. The pops of a slice, and so the ready flags of its
+banks, therefore follow from the grants and ``egr_ready`` alone, but for the
+drain bubbles below.
 
 Outcomes left free
 ~~~~~~~~~~~~~~~~~~

@@ -213,9 +213,11 @@ candidate sees the grants of the cycle before. In each cycle::
 
 ``return`` is a credit return from the top (``crd_valid``, ``crd_cells``),
 taken only while ``CONTROL[8]`` (return enable) is 1, and reaches the credit
-two cycles after the slice samples it. Returns that arrive
+two cycles after the slice samples it. Returns that the slice samples
 while it is 0 are discarded and counted in ``RETURN_DISCARD_COUNT``. Return
-enable resets to 0. ``adjust`` is a ring write of ``CREDIT_ADJUST``: a signed
+enable resets to 0. A ``CONTROL`` write at a core edge applies to the credit
+returns and dequeue records that the slice samples at that edge or later.
+``adjust`` is a ring write of ``CREDIT_ADJUST``: a signed
 17-bit number of cells. The write ends in error status and changes nothing
 when ``credit + adjust`` lies outside -65,536 to 65,535, judged on the credit
 of the cycle before the update. Otherwise it is applied in the same update as
@@ -280,7 +282,10 @@ On a read the syndrome is the recomputed check bits XOR the stored ones, and
      - double error: data passed uncorrected, ``uncorrectable`` set
 
 Register ``ECC_INJECT`` flips one or two bits of the next 128-bit word written
-into a bank after it is encoded, and then clears itself.
+into a bank after it is encoded, and then clears itself. With two grants in
+one cycle it hits the first in grant order. A bit named twice is flipped
+twice and so stays unchanged. With neither flip bit set, nothing flips and
+the register keeps its value.
 
 Descriptor lists
 ~~~~~~~~~~~~~~~~
@@ -290,16 +295,19 @@ bits of the stored word) and holds slots ``128*b`` to ``128*b+127``. A flop
 array of 256 eight-bit links holds the next slot of every slot. It serves two
 free lists, one per bank, and one mirror queue that keeps grant order across
 both banks. Each free list keeps its next two free slots prefetched, so a
-grant takes a slot without a lookup. Two grants in one cycle are linked at the
-tail in grant order.
+grant takes a slot without a lookup. After reset a bank hands out its slots
+in ascending order, then freed slots in the order they were freed. Two
+grants in one cycle are linked at the tail in grant order.
 
 Because the grant registers stand between the arbiter and the lists, a bank
 reports itself ready from flops with one cycle of caution. A bank that was
 ready in the previous cycle is ready when it has at least two free slots,
-otherwise when it has at least one. With exactly one free slot left and no
-grant taking it, the bank is therefore ready every other cycle. A descriptor
-can be popped two cycles after its grant registers load, and the slot of a
-popped descriptor is ready for a grant again two cycles after its read.
+otherwise when it has at least one. A grant takes its slot from the free
+count at the edge after its grant registers load. With exactly one free slot
+left and no grant taking it, the bank is therefore ready every other cycle. A
+descriptor can be popped three cycles after its grant registers load, one
+cycle after its bank write. The slot of a popped descriptor is ready for a
+grant again two cycles after its read.
 
 A pop reads the head slot, decodes and corrects it, returns the slot to its
 bank's free list and offers the descriptor to the top on ``mq_*`` through a
@@ -325,7 +333,11 @@ No field of an uncorrectable descriptor can be trusted. It is still sent, for
 counting only, and egress releases neither its buffer nor its credit. The
 slice counts it in ``ECC_UNCORRECTABLE_COUNT`` and keeps the slot and raw word
 of the last one in ``ECC_LAST_SLOT`` and ``ECC_LAST_RAW``. These are for
-diagnosis only, because a double error can hit the pointer and length. To
+diagnosis only, because a double error can hit the pointer and length. The
+slice counts a SEC-DED outcome, and loads ``ECC_LAST_SLOT`` and
+``ECC_LAST_RAW``, when the descriptor enters the output register or its skid
+entry. These two registers have no reset. They are undefined until the first
+uncorrectable descriptor and keep their value through a core reset. To
 recover, software sets every sampler rate to 0, waits for the slice and egress
 to drain, reclaims every mirror-pool buffer still allocated, and restores the
 credit to the full pool with ``CREDIT_ADJUST``.
@@ -359,8 +371,8 @@ A descriptor that transfers on ``mq_*`` at edge ``m`` reaches the egress
 register at edge ``m+6`` when nothing waits ahead of it.
 
 The round-robin pick takes the first slice, after the one picked last, whose
-buffer holds a descriptor. Each slice's descriptors leave in their queue's
-order.
+buffer holds a descriptor. After reset, slice 0 is first. Each slice's
+descriptors leave in their queue's order.
 
 For each copy the top looks up the session of its class (``SESSION_MAP``),
 the session's snap length (``SNAP_LEN``) and sequence number (``SEQ``). The
@@ -443,7 +455,9 @@ in the order top node, ``u_slice0``, ``u_slice1``, ``u_slice2``,
 ``ring_in_valid`` when ``ring_in_ready`` is 1. ``ring_in_ready`` is 0 while
 the ring domain is in reset, for four cycles after it leaves reset (so every
 node has left reset) and while a command is outstanding, which is from its
-transfer until its response leaves on ``ring_out_valid``.
+transfer until its response leaves on ``ring_out_valid``. It is 1 again in
+the cycle after the response's cycle on ``ring_out_valid``. After a ring reset
+it is 1 from the eighth ring edge after ``rst_ring_n`` rises.
 
 .. list-table::
    :header-rows: 1
@@ -483,7 +497,9 @@ Resets and the ring:
   answers new commands for itself with error status at once.
 - After its own reset the core side executes a request only after it has seen
   the request at 0, in a sample taken once its synchronizer has refilled. A
-  request raised before the reset is therefore never executed late.
+  request raised before the reset is therefore never executed late. The core
+  side is ready for a request only from the 29th core edge after
+  ``rst_core_n`` rises, and a command that arrives earlier waits in the node.
 - A command that ends in error status has changed no register. It may have
   written an SRAM word, because a core reset does not clear the SRAMs, so
   software repeats such a write.
@@ -604,11 +620,12 @@ Top registers
    * - 0x0010
      - ``COPY_COUNT``
      - RW
-     - copies sent on egress (clear by write)
+     - copies transferred on ``egr_*`` (clear by write)
    * - 0x0011
      - ``RETURN_COUNT``
      - RW
-     - credit returns taken (clear by write)
+     - credit returns transferred on ``egr_crd_*``, also those that a slice
+       discards (clear by write)
    * - 0x0100 + c
      - ``SESSION_MAP``
      - RW
@@ -635,7 +652,7 @@ Top registers
      - ``COUNTER_CMD``
      - W
      - [7:0] counter ``{pipe, class}``, [9:8] 0 read, 1 read and clear, 2 clear
-       (3 ends in error status)
+       (3 ends in error status at once, without a drain bubble)
    * - 0x0501, 0x0502
      - ``COUNTER_LO``, ``COUNTER_HI``
      - R
@@ -644,7 +661,9 @@ Top registers
 A ``THRESH_CMD``, ``TEMPLATE_CMD`` or ``COUNTER_CMD`` response is sent only
 once its macro access is done, so a read of the staging or counter registers
 that follows sees the result. Configuration registers are in the core domain
-and return to 0 at a core reset.
+and return to 0 at a core reset. So do the slice's event counters,
+``COPY_COUNT``, ``RETURN_COUNT``, ``COUNTER_LO``, ``COUNTER_HI``,
+``THRESH_STAGE`` and ``TEMPLATE_STAGE``.
 
 Planned size
 ------------

@@ -71,23 +71,30 @@ resolves late.
 With the clocks of the specification (5.0 ns ring, 1.0416 ns core) and
 ``access_done`` in the cycle of ``access_valid``, a command on ``in_*`` in
 ring cycle ``n`` has its response on ``out_*`` in cycle ``n+4``. Each further
-core cycle before ``access_done`` adds about a fifth of a ring cycle. A
-command for the node that arrives before its previous handshake has returned
-to idle is not refused. It waits in the node until the acknowledge is low.
+core cycle before ``access_done`` adds about a fifth of a ring cycle. After a
+core reset a command waits longer, until the core side is ready for a request
+(see Resets). A command for the node that arrives before its previous
+handshake has returned to idle is not refused. It waits in the node until
+the acknowledge is low.
 
 Resets
 ------
 
 While ``core_active_ring`` is 0, the core domain is in reset. The flag is 0
 from the third ring edge after ``rst_core_n`` falls until the fourth after it
-rises. At the first edge that samples it at 0, an outstanding command of the
-node ends with an error response and its request falls. A command for the
-node that arrives while the flag is 0 is answered with an error response in
-the next cycle, as if it had been forwarded. A command that ends in error has
+rises. A command sampled from the third ring edge after the fall to the fourth
+after the rise, both included, sees the flag at 0. At the first edge that
+samples it at 0, an outstanding command of the node ends with an error
+response and its request falls. A command for the node that arrives while
+the flag is 0 is answered with an error response in the next cycle, as if it
+had been forwarded. A command that ends in error has
 not been executed after the reset, because the core side, once out of reset,
 executes a request only after it has sampled the request at 0. This sample
-must be taken after its synchronizer has refilled. A command that arrives in
-the first ring cycle with the flag at 1 is executed normally.
+must be taken after its synchronizer has refilled. After a core reset the
+core side is ready for a request only from the 29th core edge after
+``rst_core_n`` rises, 24 cycles after it runs. The ring side raises its
+request once that ready has crossed, so a command that arrives earlier waits
+in the node.
 
 A ring reset alone (``ring_rst_n``) clears ``out_valid`` and puts the ring
 side into idle from the third ring edge after ``rst_ring_n`` falls. The node's
