@@ -148,7 +148,9 @@ proc mean_register_latency {clock} {
 }
 
 # Delay each block's clock pins until its registers, as its view gives them, meet the level's own.
-# The tree builder puts the blocks at the depth of its leaves, which clocks their registers early.
+# The tree builder puts the blocks at the depth of its leaves, which clocks their registers early. A buffer
+# goes in whenever it brings the block nearer the target, since a block left most of a step early put the
+# port registers of both levels 34 ps apart at SS.
 foreach clock [all_clocks] {
     set port [get_name $clock]
     set target [mean_register_latency $port]
@@ -162,7 +164,7 @@ foreach clock [all_clocks] {
         while {1} {
             set arrival [get_property $pin arrival_max_rise]
             set inside [expr {$arrival + [view_insertion $master $port [get_property $pin slew_max]]}]
-            if {$target - $inside < $block_clock_step || $added >= 10} {
+            if {$target - $inside < $block_clock_step / 2.0 || $added >= 10} {
                 break
             }
             insert_buffer -buffer_cell $block_clock_buffer -load_pins $pin -buffer_name clkdelay -net_name clknet_delay

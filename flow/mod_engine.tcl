@@ -66,8 +66,8 @@ set early_hold_margin 0
 # read 35 to 40 ps worse than on extracted ones, and its padding took the 960 MHz reserve of the grant
 # path class below 55 ps, so their hold is repaired on extracted wires alone
 set late_hold_ports {adm*_grant*}
-set block_clock_buffer BUFx4_ASAP7_75t_L
-set block_clock_step 15
+set block_clock_buffer BUFx12f_ASAP7_75t_L
+set block_clock_step 12
 
 # Routing
 set min_routing_layer M2
