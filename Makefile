@@ -295,7 +295,7 @@ ir-cells-bad-case:
 
 verify: equiv-slice scan-sim-slice scan-sim-top reset-sim vt-share
 verify-cases: equiv-bad-case scan-sim-bad-case reset-sim-bad-case vt-share-bad-case ir-cells-bad-case \
-    ir-landing-bad-case
+    ir-landing-bad-case port-spread-bad-case
 
 .PHONY: equiv-slice equiv-bad-case scan-sim-slice scan-sim-top scan-sim-bad-case reset-sim reset-sim-rtl \
     reset-sim-slice reset-sim-bad-case vt-share vt-share-bad-case ir-top-cells ir-cells-bad-case ir-top-landing ir-landing-bad-case \
@@ -330,8 +330,18 @@ flat-timing:
 	    $(PNR) scripts/flat_timing.tcl > $(BUILD_ROOT)/flat/flat_$$corner.log 2>&1 || { tail -n 20 $(BUILD_ROOT)/flat/flat_$$corner.log; exit 1; }; \
 	    cat $(BUILD_ROOT)/flat/flat_$$corner.txt; \
 	done
+	$(call port_spread,$(BUILD_ROOT)/flat)
 
-.PHONY: flat-timing
+# Clock arrival at the port registers of both levels, within 30 ps at each corner
+port_spread = status=0; python3 scripts/port_spread.py --limit 30 $(1)/flat_SS_ports.tsv $(1)/flat_FF_ports.tsv \
+    > $(1)/ports.txt || status=$$?; cat $(1)/ports.txt; exit $$status
+
+port-spread-bad-case:
+	@status=0; python3 scripts/port_spread.py --limit 30 tests/cases/port_registers_skewed.tsv || status=$$?; \
+	if [ $$status -eq 1 ]; then echo "the port register check fails on the skewed table, as expected"; \
+	else echo "the port register check ended with $$status on the skewed table, where 1 was expected"; exit 1; fi
+
+.PHONY: flat-timing port-spread-bad-case
 
 # Sign-off runs. Each writes its exit status beside its folder and succeeds, so that a failing level does
 # not stop the runs that do not need it; make signoff fails at the end if any run or own check failed.
@@ -349,9 +359,12 @@ signoff-base-slice: gds-slice
 signoff-base-top: gds-top signoff-base-slice
 	$(call signoff_run,signoff/$(top).toml,$(BUILD_ROOT)/$(top)/signoff-full)
 
-# Sign-off's parasitics of the base top alone, which the top's ECO round reads, so that the revision need
-# not wait for the base's whole run. The extraction is the same as in the whole run.
-signoff-parasitics-top: gds-top signoff-base-slice
+# Sign-off's parasitics of each base level alone, which the level's ECO round reads, so that the revision
+# need not wait for the base's whole runs. The extraction is the same as in a whole run.
+signoff-parasitics-slice: gds-slice
+	$(call signoff_run,signoff/$(slice).toml,$(BUILD_ROOT)/$(slice)/signoff-parasitics,--only parasitics)
+
+signoff-parasitics-top: gds-top
 	$(call signoff_run,signoff/$(top).toml,$(BUILD_ROOT)/$(top)/signoff-parasitics,--only parasitics)
 
 # Own checks of the base
@@ -373,7 +386,7 @@ signoff:
 	$(call signoff_status,$(addprefix $(BUILD_ROOT)/,$(slice)/signoff-full $(top)/signoff-full own-base \
 	    $(slice)/raise/signoff-full $(top)/raise/signoff-full own-raise))
 
-.PHONY: signoff-base-slice signoff-base-top signoff-parasitics-top signoff-base-own signoff-base signoff-all signoff
+.PHONY: signoff-base-slice signoff-base-top signoff-parasitics-slice signoff-parasitics-top signoff-base-own signoff-base signoff-all signoff
 
 # Hand-off views
 include flow/views.mk

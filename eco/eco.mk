@@ -8,9 +8,9 @@ eco-designs:
 
 # Base sign-off runs whose parasitics the first round of each level reads, and the targets that make them.
 # Set a target empty to use a run already in the build folder, since each target runs the command again.
-ECO_BASE_RUN_mod_slice ?= signoff-full
+ECO_BASE_RUN_mod_slice ?= signoff-parasitics
 ECO_BASE_RUN_mod_engine ?= signoff-parasitics
-ECO_BASE_TARGET_mod_slice ?= signoff-base-slice
+ECO_BASE_TARGET_mod_slice ?= signoff-parasitics-slice
 ECO_BASE_TARGET_mod_engine ?= signoff-parasitics-top
 RAISE_BLOCKS = $(BUILD_ROOT)/raise-blocks
 raise_dir = $(BUILD_ROOT)/$(1)/raise
@@ -132,6 +132,33 @@ eco-vt-share:
 
 .PHONY: eco-equiv eco-equiv-bad-case eco-touched eco-touched-bad-case eco-vt-share
 
+# Netlists of the revision, with each level's blocks from the revision
+$(CHECKS)/%/raise/final.v: $(BUILD_ROOT)/%/raise/final.def scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	@echo "writing $@"
+	@$(call round_env,$*) NETLIST_DEF=$< NETLIST_OUT=$@ $(PNR) scripts/write_netlist.tcl \
+	    > $(basename $@)_netlist.log 2>&1 || { tail -n 20 $(basename $@)_netlist.log; rm -f $@; exit 1; }
+
+# Scan shift through every chain of the revision, the slice alone and the top with its slices
+raise_netlist = $(CHECKS)/$(1)/raise/final.v
+
+eco-scan-sim: $(call raise_netlist,$(slice)) $(call raise_netlist,$(top))
+	@status=0; \
+	$(call scan_sim,$(slice),$(call raise_netlist,$(slice)),$(CHECKS)/$(slice)/raise/scan_sim) || status=1; \
+	$(call scan_sim,$(top),$(call raise_netlist,$(top)) $(call raise_netlist,$(slice)),$(CHECKS)/$(top)/raise/scan_sim) || status=1; \
+	exit $$status
+
+# Floorplan and scan checks of each level's revised layout
+eco-check:
+	@status=0; \
+	python3 scripts/check_floorplan.py --level $(slice) --build $(BUILD_ROOT)/$(slice) \
+	    --def $(call raise_dir,$(slice))/final.def || status=1; \
+	python3 scripts/check_floorplan.py --level $(top) --build $(BUILD_ROOT)/$(top) --blocks $(RAISE_BLOCKS) \
+	    --def $(call raise_dir,$(top))/final.def || status=1; \
+	exit $$status
+
+.PHONY: eco-scan-sim eco-check
+
 # Flat timing of the revision, from both levels' sign-off runs of it
 ECO_FLAT = $(BUILD_ROOT)/flat/raise
 
@@ -143,6 +170,7 @@ eco-flat-timing:
 	        { tail -n 20 $(ECO_FLAT)/flat_$$corner.log; exit 1; }; \
 	    cat $(ECO_FLAT)/flat_$$corner.txt; \
 	done
+	$(call port_spread,$(ECO_FLAT))
 
 # Sign-off of the revision's two levels, the slice first because the top's run reads the slice's verdict,
 # then the revision's own checks
@@ -153,8 +181,10 @@ signoff-raise-top: eco-top signoff-raise-slice
 	$(call signoff_run,signoff/$(top)_raise.toml -D build_root=$(BUILD_ROOT) -D revision=raise,$(call raise_dir,$(top))/signoff-full)
 
 signoff-raise-own: signoff-raise-top
-	@$(MAKE) -k eco-flat-timing eco-equiv eco-touched eco-vt-share ir-top-cells \
-	    IR_RUN=$(call raise_dir,$(top))/signoff-full; echo $$? > $(BUILD_ROOT)/own-raise.status
+	@$(MAKE) -k eco-flat-timing eco-equiv eco-scan-sim eco-touched eco-vt-share eco-check ir-top \
+	    IR_RUN=$(call raise_dir,$(top))/signoff-full IR_LAYOUT=$(call raise_dir,$(top)) \
+	    IR_SLICE_RUN=$(call raise_dir,$(slice))/signoff-full IR_CONFIG=signoff/$(top)_raise.toml; \
+	    echo $$? > $(BUILD_ROOT)/own-raise.status
 
 signoff-raise: signoff-raise-own
 	@$(call signoff_status,$(call raise_dir,$(slice))/signoff-full $(call raise_dir,$(top))/signoff-full $(BUILD_ROOT)/own-raise)

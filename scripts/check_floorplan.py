@@ -510,6 +510,7 @@ def main():
     parser.add_argument("--level", required=True, choices=sorted(TARGETS))
     parser.add_argument("--build", required=True, help="the level's build folder")
     parser.add_argument("--def", dest="def_file", help="DEF to check (default: place.def in the build folder)")
+    parser.add_argument("--blocks", help="folder that holds each block's build folder (default: the parent of --build)")
     parser.add_argument("--expect-fail", help="pass only if the check fails with a line that holds this text")
     options = parser.parse_args()
 
@@ -518,7 +519,7 @@ def main():
     lefs = sorted(glob.glob(os.path.join(platform, "lef", "asap7sc7p5t_28_*_1x_220121a.lef")))
     lefs += [os.path.join(platform, "lef", f"{macro}.lef")
              for macro in ("fakeram_256x64", "fakeregfile_128x64", "fakeram7_64x256")]
-    blocks_root = os.path.dirname(os.path.normpath(options.build))
+    blocks_root = options.blocks or os.path.dirname(os.path.normpath(options.build))
     lefs += glob.glob(os.path.join(blocks_root, "mod_slice", "views", "mod_slice.lef")) if options.level == "mod_engine" else []
     settings_file = os.path.join("flow", f"{options.level}.tcl")
     def_file = options.def_file or os.path.join(options.build, "place.def")

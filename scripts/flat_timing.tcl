@@ -75,20 +75,48 @@ foreach period {1041.6 1000.0} {
     }
 }
 
-# Compare clock arrival at port registers of both levels
-set arrivals {}
-foreach pattern {u_slice*/*adm_valid_port*/CLK u_slice*/*deq_valid_port*/CLK *u_link*_first*/CLK *u_egress_output*egr_valid*/CLK} {
-    foreach pin [get_pins -hierarchical $pattern] {
-        set arrival [get_property $pin arrival_max_rise]
-        lappend arrivals $arrival
+# Find the registers behind every port of the engine, through the slices
+set skipped_ports {clk_core clk_ring rst_core_n rst_ring_n scan_en}
+set port_registers {}
+foreach port [concat [all_inputs] [all_outputs]] {
+    set name [get_full_name $port]
+    if {$name in $skipped_ports || [string match scan_* $name]} {
+        continue
+    }
+    set clock [get_name [lindex [get_property $port clock_domains] 0]]
+    if {[get_property $port direction] eq "input"} {
+        set reached [get_fanout -from $port -endpoints_only -flat]
+    } else {
+        set reached [get_fanin -to $port -startpoints_only -flat]
+    }
+    set found 0
+    foreach pin $reached {
+        if {[get_property $pin is_port]} {
+            continue
+        }
+        foreach candidate [get_pins -of_objects [$pin instance]] {
+            if {[get_property $candidate is_register_clock]} {
+                dict set port_registers $clock [get_full_name $candidate] $candidate
+                set found 1
+            }
+        }
+    }
+    if {!$found} {
+        error "port $name reaches no register"
     }
 }
-if {[llength $arrivals] == 0} {
-    error "no port register clock pins found"
+
+# Write the clock arrival at the port registers of both levels
+set table [open $report_dir/flat_${corner}_ports.tsv w]
+puts $table "clock\tlevel\tpin\tlate\tearly"
+foreach clock [lsort [dict keys $port_registers]] {
+    dict for {name pin} [dict get $port_registers $clock] {
+        set level [expr {[string match u_slice* $name] ? "slices" : "top"}]
+        puts $table [format "%s\t%s\t%s\t%.2f\t%.2f" $clock $level $name [get_property $pin arrival_max_rise] \
+            [get_property $pin arrival_min_rise]]
+    }
 }
-set low [tcl::mathfunc::min {*}$arrivals]
-set high [tcl::mathfunc::max {*}$arrivals]
-puts $summary [format "port registers: %d clock pins, arrival %.1f to %.1f ps, spread %.1f ps" \
-    [llength $arrivals] $low $high [expr {$high - $low}]]
+close $table
+puts "port registers of both levels written to $report_dir/flat_${corner}_ports.tsv"
 close $summary
 puts "flat timing at $corner written to $report_dir"
