@@ -148,6 +148,12 @@ eco-scan-sim: $(call raise_netlist,$(slice)) $(call raise_netlist,$(top))
 	$(call scan_sim,$(top),$(call raise_netlist,$(top)) $(call raise_netlist,$(slice)),$(CHECKS)/$(top)/raise/scan_sim) || status=1; \
 	exit $$status
 
+# Control signals known once both resets are applied, in the revised slice netlist
+eco-reset-sim: $(call raise_netlist,$(slice))
+	python3 scripts/reset_sim.py --top $(slice) --netlist $(call raise_netlist,$(slice)) --cells $(CELL_MODELS) \
+	    $(addprefix --model ,$(MODELS_mod_slice)) --watch $(RESET_WATCH_mod_slice) --simulator '$(SIM_GATES)' \
+	    --work $(CHECKS)/$(slice)/raise/reset_sim
+
 # Floorplan and scan checks of each level's revised layout
 eco-check:
 	@status=0; \
@@ -157,7 +163,7 @@ eco-check:
 	    --def $(call raise_dir,$(top))/final.def || status=1; \
 	exit $$status
 
-.PHONY: eco-scan-sim eco-check
+.PHONY: eco-scan-sim eco-reset-sim eco-check
 
 # Flat timing of the revision, from both levels' sign-off runs of it
 ECO_FLAT = $(BUILD_ROOT)/flat/raise
@@ -181,7 +187,7 @@ signoff-raise-top: eco-top signoff-raise-slice
 	$(call signoff_run,signoff/$(top)_raise.toml -D build_root=$(BUILD_ROOT) -D revision=raise,$(call raise_dir,$(top))/signoff-full)
 
 signoff-raise-own: signoff-raise-top
-	@$(MAKE) -k eco-flat-timing eco-equiv eco-scan-sim eco-touched eco-vt-share eco-check ir-top \
+	@$(MAKE) -k eco-flat-timing eco-equiv eco-scan-sim eco-reset-sim eco-touched eco-vt-share eco-check ir-top \
 	    IR_RUN=$(call raise_dir,$(top))/signoff-full IR_LAYOUT=$(call raise_dir,$(top)) \
 	    IR_SLICE_RUN=$(call raise_dir,$(slice))/signoff-full IR_CONFIG=signoff/$(top)_raise.toml; \
 	    echo $$? > $(BUILD_ROOT)/own-raise.status
