@@ -70,9 +70,9 @@ First review
        the slice and 1.6% at the top; the top's M8 and M9 mesh at the deck's
        widest straps and closest spacing, bump columns of both rails on the
        slices' centre column, two M7 pairs on that column.
-     - sign-off ``ir`` at both levels: the slice meets 0.4% (runs r11 and r12), the
+     - sign-off ``ir`` at both levels: the slice meets 0.4% (runs r11, r12 and r14), the
        top meets 1.6% at the slices' lumped nodes with 1.108% (VDD) and
-       1.088% (VSS) in the base (runs r11 and r12)
+       1.088% (VSS) in the base (runs r11, r12 and r14)
    * - R7
      - With ``egr_ready`` low, a waiting copy's template word lives only on
        the macro outputs, and a ring read of another session changes it.

@@ -12,9 +12,9 @@ Liberty views or flat with its netlists and parasitics.
 .. note::
 
    Insertion delays, pin loads, chain lengths and strap positions below were
-   measured on the layouts of run r12 (commit b670c60, both levels and both
-   revisions from an empty build folder, equal to run r11's), by ``make
-   views`` and in the layout and sign-off logs of that run; pin positions are the floorplan's,
+   measured on the layouts of run r14 (commit 17357af, both levels and both
+   revisions from an empty build folder), by ``make views`` and in the
+   layout and sign-off logs of that run; pin positions are the floorplan's,
    unchanged since run r05. Figures that name a run come from that run's
    records.
 
@@ -150,10 +150,13 @@ sessions of ``make views-base`` with the flow's extraction (``clocks_SS.rpt``
 and the other corners' beside the logs of each level), and the sums are
 therefore approximate.
 
-The rows below come from the views of run r12 (``make views-base`` on that
-run's layouts, which equal run r11's). Flat timing of run r12 puts the
-engine's 1,037 port registers at 452.2 to 471.6 ps at SS (spread 19.4 ps)
-and 277.0 to 289.6 ps at FF (spread 12.6 ps), with sign-off's extraction.
+The rows below come from the views of run r14 (``make views-base`` on that
+run's layouts). Flat timing of run r14, with sign-off's extraction, puts the
+engine's 3,761 ``clk_core`` port registers (the fanout of every input and
+the fanin of every output, through the slices) at 441.9 to 466.7 ps at SS
+(spread 24.8 ps) and 275.4 to 300.9 ps at FF (spread 25.4 ps), against the
+30 ps that the specification allows. Its 164 ``clk_ring`` port registers
+spread 5.2 ps at SS and 5.0 ps at FF.
 
 .. list-table::
    :header-rows: 1
@@ -165,31 +168,30 @@ and 277.0 to 289.6 ps at FF (spread 12.6 ps), with sign-off's extraction.
      - FF (ps)
    * - ``clk_core``
      - egress and credit returns, the top's own (1,297)
-     - 403.6 (388.1 to 409.4)
-     - 306.3 (295.4 to 311.4)
-     - 249.9 (242.0 to 254.9)
+     - 399.7 (389.0 to 405.2)
+     - 303.6 (296.7 to 307.9)
+     - 247.8 (243.3 to 251.5)
    * - ``clk_core``
      - admission, dequeue and grants, in the slices (750 a slice)
-     - about 368 to 394 (189.0 to 203.5 + 178.6 to 190.7)
-     - about 283 to 309
-     - about 235 to 260
+     - about 372 to 397 (193.0 to 206.2 + 178.6 to 190.7)
+     - about 288 to 308
+     - about 241 to 260
    * - ``clk_ring``
      - the top's ring node (109)
-     - 371.1
-     - 294.4
-     - 249.5
+     - 368.4
+     - 292.4
+     - 248.0
    * - ``clk_ring``
      - ``u_slice3``'s ring outputs
-     - about 367 (298.3 + 69.1)
-     - about 293
-     - about 249
+     - about 365 (295.9 + 69.1)
+     - about 291
+     - about 247
 
-Sign-off's clock check of run r12, with its own extraction, read the mean
-``clk_core`` arrival at the top's 1,297 port registers as 428.4 ps at SS
-(323.4 at TT, 262.5 at FF) and their spread as 15.8 ps at SS against a limit
+Sign-off's clock check of run r14, with its own extraction, read the mean
+``clk_core`` arrival at the top's 1,297 port registers as 426.8 ps at SS
+(322.7 at TT, 262.2 at FF) and their spread as 11.6 ps at SS against a limit
 of 52 ps; in the slice, 203.7 ps at SS and a spread of 8.0 ps. The raise
-revision has the same tree; the top's ECO round added one hold buffer on a
-scan input and no clock cell.
+revision has the same tree, since neither ECO round changed a cell.
 
 Resets
 ------
@@ -258,9 +260,9 @@ on each M9 strap of its rail under the pad (sign-off's ``power.sources`` of
 the top). Bumps sparser than this, or off these columns, need the drop
 analysed again.
 
-The engine draws 273.4 mW at TT on the workload at 960 MHz (run r12), of
+The engine draws 273.4 mW at TT on the workload at 960 MHz (run r14), of
 which each slice draws 56.2 mW; at 1.0 GHz it draws 281.4 mW, each
-slice 57.8 mW (run r12). Its share of the 2% static drop per rail is 1.6% at the
+slice 57.8 mW (run r14). Its share of the 2% static drop per rail is 1.6% at the
 top and 0.4% in the slice.
 
 .. list-table::
@@ -275,24 +277,24 @@ top and 0.4% in the slice.
      - 0.4%
      - 0.377% (0.388%)
      - 0.375% (0.385%)
-     - r12
+     - r14
    * - sign-off's check of the top, each slice's current at one node of each
        pin strap
      - 1.6%
      - 1.108% (1.141%)
      - 1.088% (1.120%)
-     - r12, at ``u_slice3``
+     - r14, at ``u_slice3``
    * - the top's own cells and macros in that solution
      - 1.6%
      - 0.644% (0.662%)
-     - 0.893% (0.923%)
-     - r12, ``make ir-top-cells``
+     - 0.893% (0.922%)
+     - r14, ``make ir-top-cells``
    * - the top's ends of the vias onto the slices' pin straps, with the
        slices' current spread over their pins
      - 1.6%
-     - 0.240%
-     - 0.202%
-     - r12 base, ``make ir-top-landing``
+     - 0.240% (0.247%)
+     - 0.202% (0.208%)
+     - r14, ``make ir-top-landing``
 
 Scan
 ----
@@ -328,8 +330,8 @@ run at 10 ns (100 MHz). ``scan_en`` must be 0 in ``func``.
 Each ``scan_out`` bit has the number of its ``scan_in`` bit. The 64 chains
 shift in at most 708 cycles, 7.08 us at 100 MHz. The tester has 5,000 ps on
 each side of the engine's scan pins, against both clocks. The chain lengths
-come from the floorplan checks of run r12, and the gate-level shift of all 64
-chains passed in that run.
+come from the floorplan checks of run r14, and the gate-level shift of all 64
+chains passed in that run, in both revisions.
 
 Port budgets
 ------------
@@ -404,12 +406,12 @@ Revisions
    * - port budgets, ``clk_ring``, ``shift``
      - as above
      - the same
-   * - sign-off, run r12
-     - SIGNOFF PASS at both levels, and both pass the release bars
-     - slice SIGNOFF OPEN, top SIGNOFF OPEN on its level check (see Open items)
+   * - sign-off, run r14
+     - SIGNOFF PASS at both levels
+     - slice and top SIGNOFF OPEN on the tool rows (see Open items)
    * - setup / hold slack at sign-off, worst corner and mode
-     - slice +88.1 / +10.4 ps, top +66.2 / +9.9 ps
-     - slice +46.5 / +10.4 ps, top +24.6 ps / +10.8 ps
+     - slice +88.1 / +10.4 ps, top +59.8 / +10.9 ps
+     - slice +46.5 / +10.4 ps, top +18.2 / +10.9 ps
    * - views
      - ``build/views/base``
      - ``build/views/raise``
@@ -423,13 +425,14 @@ Open items
 
 - Every drop figure rests on the SRAMs' Liberty power, so it is an
   estimate.
-- The slice's ECO round at 1.000 ns changed no cell, so the raise revision of
-  the slice is its base layout. Sign-off's frozen check stops on an unchanged
-  layout, so the slice's revision run and, through it, the top's level check
-  stay open (``signoff/pending``, rows whose reason starts with ``tool:``);
-  the cell count of ``make eco-touched`` stands in. The check stopped the
-  same way in runs r10, r11, r12 and r13. Sign-off of the raise revision is
-  therefore not complete, and its release runs fail on those items.
+- Neither level's ECO round at 1.000 ns changed a cell in run r14, so the
+  raise revision of each level is its base layout. Sign-off's frozen check
+  stops on an unchanged layout, so the frozen check and its cell-count goal
+  stay open at both levels, and the top's level check with them
+  (``signoff/pending``, rows whose reason starts with ``tool:``); the cell
+  count of ``make eco-touched`` stands in. At the slice the check stopped the
+  same way in runs r10 to r14. Sign-off of the raise revision is therefore
+  not complete, and its release runs fail on those items.
 - The SRAM macros (``fakeram_256x64``, ``fakeregfile_128x64``,
   ``fakeram7_64x256``) have no layout, so their cells in the GDS are empty.
   Their layouts must be merged before the chip's GDS can be checked.

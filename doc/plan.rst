@@ -873,7 +873,10 @@ Clocking and power
 column and the east column, with a tap at each slice's clock pin and at the
 top's register groups. The top's tree is balanced against the slices'
 insertion delay from their timing views, so registers at both levels meet
-within 30 ps. SRAM clock pins hang on the register tree.
+within 30 ps. A slice whose registers are clocked early gets delay buffers
+(``BUFx12f_ASAP7_75t_L``, about 12 ps each at SS) on its clock pin until they
+lie within half a buffer of the mean arrival at the top's registers. SRAM
+clock pins hang on the register tree.
 
 Each slice has M1 followpins, M2 rails and M5 and M6 straps, which are also
 its power pins. The top reaches them with M7 straps, with two M7 pairs at

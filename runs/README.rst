@@ -335,3 +335,25 @@ hand.
      - clean
      - 54,886 placed
      - 99,717 die
+   * - r14
+     - 17357af, from an empty build folder
+     - mod_slice
+     - base whole run SIGNOFF PASS; revision's whole run SIGNOFF OPEN (tool rows)
+     - +46.5 (sign-off) / +88.1
+     - 0
+     - +10.4
+     - 0
+     - clean
+     - 43,843 placed
+     - 15,590 die
+   * - r14
+     - 17357af, from an empty build folder, a delay buffer on ``u_slice0``'s clock pin
+     - mod_engine
+     - base whole run SIGNOFF PASS; revision's whole run SIGNOFF FAIL on the frozen check, listed as a tool row afterwards
+     - +18.2 (sign-off) / +59.8
+     - 0
+     - +10.9
+     - 0
+     - clean
+     - 55,226 placed
+     - 99,717 die

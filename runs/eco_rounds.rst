@@ -344,3 +344,55 @@ Run r12's ``make signoff`` at commit b670c60 ran both rounds again from an
 empty build folder on the same base layouts. Their logs give the figures
 above line for line, and the revision's DEFs equal run r11's, byte for
 byte. ``make eco-equiv`` proved both netlists again (11 s and 10 s).
+
+On the base of run r14
+----------------------
+
+Run r14 rebuilt the top with a delay buffer on ``u_slice0``'s clock pin, so
+that the port registers of both levels meet within 30 ps
+(``runs/r14_port_registers.rst``); the slice's layout is that of r05 again,
+byte for byte. The rounds ran within run r14's ``make signoff`` at commit
+17357af, from an empty build folder, at 8 threads. Both read the parasitics
+of a parasitics-only sign-off run of their base level (``make
+signoff-parasitics-slice`` and ``make signoff-parasitics-top``), whose
+extraction is that of a whole run, so the revision's runs no longer wait for
+the base slice's whole run. The round scripts are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, round
+     - Setup WNS before / after (ps)
+     - Setup TNS
+     - Hold WNS before / after (ps)
+     - Added / moved / resized
+     - Equivalence
+     - Paths
+   * - mod_slice, 1
+     - +46.8 / +47.1
+     - 0 / 0
+     - +10.4 / +10.4
+     - 0 / 0 / 0
+     - EQUIVALENT
+     - none under the margins
+   * - mod_engine, 1
+     - +28.2 / +24.3
+     - 0 / 0
+     - +10.9 / +11.0
+     - 0 / 0 / 0
+     - EQUIVALENT
+     - none under the margins
+
+Lines from the top's round log::
+
+    round round1 before: setup WNS 28.2 ps, TNS 0.0 ps at SS; hold WNS 10.9 ps at FF, 31.8 ps at SS; shift setup 501.9 ps, hold 10.9 ps
+    round round1: 0 added, 0 removed, 0 resized, 0 threshold swaps, 0 moved, 0 nets to route
+    round round1: 0 routing violations left, 0 nets over the antenna ratio
+    round round1 after: setup WNS 24.3 ps, TNS 0.0 ps at SS; hold WNS 11.0 ps at FF, 32.0 ps at SS; shift setup 489.8 ps, hold 11.0 ps
+
+Neither round changed a cell, so both revised DEFs and GDS files equal the
+base's, byte for byte. ``make eco-touched`` counted 0 of 43,849 slice
+instances and 0 of 55,234 top instances added or moved, taps and fill left
+out, and ``make eco-vt-share`` gave SLVT shares of 2.0% (slice) and 4.6%
+(top) by count. Sign-off's frozen check now stops at the top as it does at
+the slice (``signoff/pending``).
