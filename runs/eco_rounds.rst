@@ -350,8 +350,8 @@ On the base of run r14
 
 Run r14 rebuilt the top with a delay buffer on ``u_slice0``'s clock pin, so
 that the port registers of both levels meet within 30 ps
-(``runs/r14_port_registers.rst``); the slice's layout is that of r05 again,
-byte for byte. The rounds ran within run r14's ``make signoff`` at commit
+(``runs/r14_port_registers.rst``); the slice's layout equals that built at
+commit 6a9077d, byte for byte. The rounds ran within run r14's ``make signoff`` at commit
 17357af, from an empty build folder, at 8 threads. Both read the parasitics
 of a parasitics-only sign-off run of their base level (``make
 signoff-parasitics-slice`` and ``make signoff-parasitics-top``), whose
